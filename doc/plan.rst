@@ -1,0 +1,445 @@
+Sumo-Topaz design specification
+===============================
+
+Sumo-Topaz corrects Blu-ray recording clusters for an archival drive. It takes
+each demodulated cluster one byte at a time on ``rx_clk``, stores it in one of
+two cluster buffers, decodes the burst-indicator subcode (BIS) and then the
+long-distance code (LDC) in place, and streams the 65,664 user bytes of the
+cluster to the drive controller on a 16-bit port. The chip is built flat in
+IHP SG13G2: one layout holds the 65-pad ring, the logic and twelve SRAM macros,
+and sign-off runs on that one level, ``sumo_topaz``.
+
+This document is the specification. The ports and registers are specified in
+``interface.rst``, and the review of the plan is kept in ``design_review.rst``.
+The reference model in ``model/`` implements every rule given here.
+
+Code and field
+--------------
+
+Both codes are Reed-Solomon codes over GF(2^8) with the field polynomial
+x^8+x^4+x^3+x^2+1 (0x11D) and the primitive element alpha = 0x02. The generator
+polynomial of both is g(x) = (x - alpha^0)(x - alpha^1)...(x - alpha^31), so
+each codeword has 32 check symbols and a minimum distance of 33.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Codewords a cluster
+     - n, k
+     - Capability
+   * - LDC
+     - 304
+     - 248, 216
+     - 16 errors, or e errors and rho erasures with 2e + rho <= 32
+   * - BIS
+     - 24
+     - 62, 30
+     - the same
+
+Symbols of a codeword are numbered 0 to n-1 in the order in which they are
+sent. Symbol i is the coefficient of x^(n-1-i), so its *position* (the power
+of its locator alpha^position) is n-1-i. Symbols 0 to k-1 carry data and
+symbols k to n-1 the check symbols, which are the remainder of
+d(x) x^32 divided by g(x), where d(x) holds the data symbols.
+
+Cluster format
+--------------
+
+A cluster has 496 rows of 155 bytes, 76,880 bytes in all, sent row by row.
+Each row holds four 38-byte LDC runs separated by three BIS bytes::
+
+    LDC 38 | BIS | LDC 38 | BIS | LDC 38 | BIS | LDC 38
+
+Row r (0 to 495) holds the LDC bytes x = 0 to 151 of the row (counted over the
+row's LDC bytes alone, in stream order) and the BIS bytes col = 0 to 2. The
+byte at row column m (0 to 154) is LDC byte x = m - m div 39 unless
+m = 38, 77 or 116, which are BIS bytes 0, 1 and 2. LDC byte x lies in run
+q = x div 38.
+
+LDC permutation
+   Rows 2p and 2p+1 form row pair p (0 to 247). Row pair p carries symbol p of
+   all 304 LDC codewords. The LDC byte with index j = 152 (r mod 2) + x of the
+   pair belongs to codeword ``c = (j + 3p) mod 304``.
+
+BIS permutation
+   Rows 8s to 8s+7 carry symbol s (0 to 61) of all 24 BIS codewords, three a
+   row. The BIS byte with index j = 3 (r mod 8) + col of the group belongs to
+   BIS codeword ``b = (j + 5s) mod 24``.
+
+User order
+   The user data of a cluster is the 216 data symbols of LDC codeword 0, then
+   those of codeword 1, and so on to codeword 303: 65,664 bytes. BIS data is
+   used only to find erasures and is not sent out.
+
+Erasures
+   A BIS byte has *failed* when the BIS decoder corrected it or when its BIS
+   codeword was uncorrectable. The BIS bytes of a cluster are ordered in
+   stream order, f = 3r + col (0 to 1,487). Run q of row r lies between BIS
+   bytes f = 3r + q - 1 and f = 3r + q, and it is *erased* when both have
+   failed. A neighbour outside 0 to 1,487 (for the first run of row 0 and the
+   last run of row 495) counts as not failed, so those two runs are never
+   erased. Every LDC symbol in an erased run is an erasure. When an LDC
+   codeword has more than 32 erasures, the erasures are ignored and it is
+   decoded for errors only (rho = 0).
+
+Decoding rules
+--------------
+
+Each codeword is decoded from its 32 syndromes S_i = r(alpha^i), i = 0 to 31,
+and its erasure positions. The key equation is solved by the inversionless
+Berlekamp-Massey algorithm with erasure initialization, run for exactly 32
+iterations: iterations 1 to rho multiply the locator by (1 + alpha^P x) for
+each erasure position P, and the rest compute a discrepancy and update the
+locator Lambda(x) and its length L. The error evaluator is
+Omega(x) = S(x) Lambda(x) mod x^32, with S(x) = S_0 + S_1 x + ... + S_31 x^31.
+The error value at position P, with X = alpha^P, is::
+
+    e = X * Omega(1/X) / Lambda'(1/X)
+
+where Lambda' is the formal derivative. A codeword is *uncorrectable* when
+any of these holds:
+
+* 2L - rho > 32, where rho is the number of erasures used (0 for errors
+  only);
+* the degree of Lambda differs from L;
+* the number of positions P of the codeword's own range (0 to 247 for LDC,
+  0 to 61 for BIS) with Lambda(alpha^-P) = 0 differs from L.
+
+Otherwise the codeword is *correctable*, and each symbol at a root position
+is replaced by the received symbol plus (XOR) its error value. A symbol whose
+error value is zero, such as an erasure that was received right, is not
+counted as corrected. An uncorrectable codeword is left exactly as received,
+and its words leave the output port with ``out_err`` high. A codeword with
+zero syndromes and no erasures is correctable with nothing to correct.
+
+The rule on 2L - rho matters beyond the code's limit: with 31 erasures and one
+further error, iteration 32 raises L to 32 and the locator gets a 32nd root
+whose place depends on the error's value. Without the rule the root count can
+match the degree, and wrong bytes would be written with ``out_err`` low.
+
+Decoder architecture
+--------------------
+
+One datapath decodes both codes, because both have 32 check symbols. It is a
+four-stage pipeline in which every stage takes exactly one slot of S cycles
+for each codeword.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Module
+     - Work in its slot
+   * - 0
+     - ``syndrome_lanes`` with ``erasure_gen``
+     - reads the codeword, LANES symbols a cycle; 32 syndromes; list of up to
+       32 erasure positions and the erasure count
+   * - 1
+     - ``kes``
+     - one load cycle, 32 iterations one a cycle, then the 32 coefficients of
+       Omega one a cycle on the same 33 multipliers
+   * - 2
+     - ``chien_forney``
+     - LANES positions a cycle; root count; Forney values; up to 32 held
+       corrections; the verdict at the end of the slot
+   * - 3
+     - ``writeback`` (LDC) or ``bis_decoder`` (BIS)
+     - rewrites the words that hold corrections of a correctable LDC
+       codeword; writes the failure word of a BIS codeword
+
+``LANES`` is 4, so the slot is S = 66 cycles: ``kes`` needs 65 (1 + 32 + 32),
+which is more than the 62 cycles that 248 symbols take at four lanes. At
+LANES = 2 the slot would be 124 cycles, and at LANES = 8 it stays 66, since
+the solver sets it. The slot never depends on the errors, so the schedule is
+the same for every cluster. An RTL assertion checks that ``kes`` is idle at
+every slot boundary.
+
+Decode schedule
+---------------
+
+Every time below counts core cycles from the *reference edge*, the
+``core_clk`` edge on which the last byte of a cluster leaves the input FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Start
+     - Length
+   * - BIS decode, 24 codewords through four stages
+     - 16
+     - 27 slots, 1,782 cycles
+   * - Run-erasure map, 31 words
+     - 1,808
+     - 31 x 25 = 775 cycles
+   * - LDC decode, 304 codewords through four stages
+     - 2,592
+     - 307 slots, 20,262 cycles
+   * - Decode ends
+     - 22,854
+     -
+   * - First output word
+     - N = 24,000
+     - 32,832 cycles
+
+``decode_ctrl`` launches the first output word on the N-th core edge after
+the reference edge, N = 24,000, whatever the cluster holds. The margin of
+1,146 cycles between the end of decoding and N allows for pipeline
+registers that the implementation adds.
+
+Latency reference
+   In simulation the reference edge is the third ``core_clk`` rising edge
+   strictly after the ``rx_clk`` rising edge that writes the last byte into
+   the input FIFO, which is the ``rx_clk`` edge after the one that takes the
+   byte at the pad. In silicon the synchronizer can take one more core cycle.
+   Counted in ``core_clk`` edges from the ``rx_clk`` edge that takes the last
+   byte at the pad, the reference edge is therefore 4 or 5 edges later in
+   simulation and at most 6 in silicon (an ``rx_clk`` period is 1.36 core
+   periods).
+
+Latency figure
+   ``latency_cycles`` = N + 6 = 24,006 core cycles. This bounds, for every
+   cluster and every phase of ``rx_clk``, the number of core edges from the
+   ``rx_clk`` edge that takes the last byte at the pad to the core edge that
+   launches the first output word. The requirement is 48,000 or less.
+
+Throughput
+   A cluster takes 76,880 / 66 MHz = 1.1648 ms to arrive (104,836 core
+   cycles), and its output takes 32,832 core cycles. With back-to-back input
+   at 66 MHz, output starts repeat every 1.1648 ms, which is
+   65,664 / 1.1648 ms = 56.37 MB/s of user data. Decode plus output end
+   56,832 cycles after the reference edge, so a buffer is free long before
+   the cluster after next begins.
+
+Memories
+--------
+
+Each cluster buffer (``cluster_buffer``) holds five RM_IHPSG13_1P_2048x64_c2_bm_bist
+macros (banks 0 to 4, module ``sram_2048x64``) and one
+RM_IHPSG13_1P_256x64_c2_bm_bist (the small macro, ``sram_256x64``).
+
+LDC words
+   A 64-bit LDC word holds symbols 8i to 8i+7 of one codeword (symbol 8i+t in
+   bits 8t+7 to 8t). Codeword c occupies words w = 31c + i for i = 0 to 30
+   (27 data words and 4 check words). Word w lies in bank w mod 5 at address
+   w div 5. The buffer holds 9,424 LDC words, at most 1,885 a bank.
+
+Small macro
+   .. list-table::
+      :header-rows: 1
+
+      * - Words
+        - Contents
+      * - 0 to 191
+        - BIS codewords: symbol s of codeword b in word 8b + (s+2) div 8, byte
+          (s+2) mod 8; bytes 0 and 1 of word 8b are unused and read as zero
+      * - 192 to 215
+        - BIS failure words: word 192 + b has bit s set when symbol s of BIS
+          codeword b failed (bits 62 and 63 are zero)
+      * - 216 to 246
+        - run-erasure map: word 216 + k covers rows 16k to 16k+15, with run q
+          of row r in bit 4(r - 16k) + q
+      * - 248 to 252
+        - LDC verdicts: bit c mod 64 of word 248 + c div 64 is set when LDC
+          codeword c is uncorrectable
+
+   The two leading unused bytes of each BIS codeword make it 64 symbols long,
+   so the syndrome lanes run the same Horner step for both codes. Leading
+   zeros do not change a syndrome. The lanes force those two symbols to zero.
+
+   Map word k covers the 8 row pairs 8k to 8k+7, which carry the symbols of
+   LDC word i = k of every codeword, so one map read serves one LDC word.
+   The BIS failure words are kept one a codeword, so that the BIS stage
+   writes one word a slot. The map step then reads all 24 failure words for
+   each map word (24 reads and one write, 25 cycles).
+
+Access schedule
+   The byte writer stores each input byte with a byte mask, one byte a cycle.
+   While a buffer decodes, the lanes read LDC words of codeword c+3 on even
+   cycles of the slot (word i at cycle 2i) and the map word i of the small
+   macro in the same cycle. ``writeback`` reads word i of codeword c at cycle
+   2i+1 and writes it back at cycle 2i+1+D, where D is even and D/2 is not a
+   multiple of 5, only when the word holds a correction and the codeword is
+   correctable. Word i of codeword c is in bank (c+i) mod 5, so a read and a
+   write in one cycle never meet in a bank, and the lanes never meet
+   ``writeback``. The LDC verdict bit is written to the small macro on an odd
+   cycle. An assertion in ``cluster_buffer`` checks that no bank gets two
+   requests in a cycle. While a buffer is output, ``out_port`` reads one LDC
+   word every 4 cycles and a verdict word before each group of 64 codewords.
+
+Macro timing
+   The 2048x64 read takes 9.0 to 9.2 ns from clock to ``A_DOUT`` at the slow
+   corner, and its inputs need up to 1.05 ns of hold there (0.41 ns at fast).
+   Each macro's inputs are therefore driven from registers beside it, its read
+   data is captured by registers beside its pins, and its clock pin is fed
+   from an early branch of the core tree, at least 1.1 ns ahead of the
+   registers at the slow corner. A request presented in cycle t is
+   registered at the end of t, reaches the macro on the next edge, and its
+   read data is valid in cycle t+3. A bank's output register holds zero
+   unless it was read, so the buffer's read data is the OR of its banks.
+   ``A_DLY`` is tied to 1.
+
+   The read path at the slow corner leaves 11.11 - 0.33 - 1.05 x 9.2 =
+   1.12 ns for wire, setup and skew before the early branch, and 2.2 ns with
+   it.
+
+MBIST
+   ``mbist`` tests all twelve macros in parallel at 90 MHz through their BIST
+   ports, with March C- and a checkerboard, and logs each failing read (macro,
+   address, step and the 64-bit vector of failing bits) for SPI. The steps
+   are numbered as follows, and every macro runs the addresses of its own
+   size (the 256x64 macros skip addresses 256 and above).
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Step
+        - Element
+      * - 0
+        - any order, write 0
+      * - 1
+        - up, read 0 and write 1
+      * - 2
+        - up, read 1 and write 0
+      * - 3
+        - down, read 0 and write 1
+      * - 4
+        - down, read 1 and write 0
+      * - 5
+        - any order, read 0
+      * - 6
+        - up, write the checkerboard
+      * - 7
+        - up, read the checkerboard
+      * - 8
+        - up, write the inverse checkerboard
+      * - 9
+        - up, read the inverse checkerboard
+
+   The checkerboard word is 0x5555555555555555 at even addresses and
+   0xAAAAAAAAAAAAAAAA at odd ones. The log holds 4 entries. When a read
+   fails, the run stops and moves the failing macros' vectors into the log,
+   one a cycle, and stays stopped while the log is full. It goes on from the
+   same place when SPI has popped an entry, so every failure reaches the log,
+   however many there are. Test software can therefore build a full failure
+   bitmap (see *Memory Test Aided Analysis: Failure Bitmaps*).
+
+   The functional and BIST ports of a macro must not be used in the cycle
+   before or after ``A_BIST_EN`` changes. Entering MBIST mode therefore holds
+   the writer, decoder and output in reset (which drops every cluster in the
+   chip and makes ``rx_port`` refuse bytes), holds ``A_MEN`` and
+   ``A_BIST_MEN`` low for a cycle, switches ``A_BIST_EN``, and waits one more
+   cycle before the first access. Leaving the mode reverses these steps. An
+   assertion in the SRAM wrappers checks both rules.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Logic
+   * - ``core_clk``
+     - pad, north
+     - 11.11 ns
+     - all but the two below
+   * - ``rx_clk``
+     - pad, west
+     - 15.15 ns
+     - ``rx_port``, write side of ``async_fifo``
+   * - ``spi_sck``
+     - pad, north
+     - 50 ns
+     - ``spi_slave``
+   * - ``out_clk``
+     - ``core_clk`` forwarded through an output pad
+     - 11.11 ns
+     - none
+   * - ``scan_clk`` (``shift`` mode)
+     - the three clock pads together
+     - 40 ns
+     - every flop
+
+The three input clocks are mutually asynchronous. Setup uncertainty is
+0.33 ns and hold uncertainty 0.05 ns in every mode, with 5% on-chip
+variation.
+
+``rst_n`` resets everything asynchronously. Its release is synchronized in
+the core and rx domains by ``reset_sync``. ``spi_slave`` has no synchronizer
+on ``spi_sck``, which runs only within a frame: its bit counter and shift
+register are cleared while ``rst_n`` is low or ``spi_csn`` is high. The
+register file holds two soft resets, one for the rx input path and one for
+the decoder and output. What each reset does to traffic in flight is given
+in ``interface.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - MBIST enable
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``core_clk``, ``rx_clk``, ``spi_sck``, ``out_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - ``scan_clk`` at 25 MHz
+   * - ``mbist``
+     - 0
+     - 0
+     - 1 (register bit ``CTRL.MBIST_MODE``)
+     - as ``func``
+
+Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) stop the lanes,
+``kes``, ``chien_forney``, ``mbist``, ``out_port`` and the registers of an idle
+buffer. In test mode the gates are forced on and the reset synchronizers are
+bypassed from ``rst_n``. Every flop is on one of four balanced scan chains
+(``scan_in[3:0]`` to ``scan_out[3:0]``), with a lockup latch wherever a chain
+changes clock, and no chain ends on a synchronizer's first stage. The scan
+ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched
+after placement.
+
+Floorplan
+---------
+
+The five 2048x64 macros of a buffer, each 784.48 um wide and 626.7 um high,
+stand 40 um apart in a row, so a row is 5 x 784.48 + 4 x 40 = 4,082 um
+long. With 60 um to the east and west core edges for pad wiring the core is
+about 4,250 um wide. Buffer 0's row lies along the north edge of the core in
+R0, so that its pins face south, and buffer 1's row along the south edge,
+mirrored (MX), so that its pins face north. The two rows take 1,253 um of a
+core about 2,700 um high, which leaves a spine of about 1,450 um for the
+logic. The die adds about 360 um on each side for the pad ring and seal ring.
+
+The logic follows the data from west to east: ``rx_port`` beside the west
+pads, then ``deint_writer`` and the two 256x64 macros with their pins facing a
+shared channel, the decoder in the middle, and ``out_port`` beside the east
+pads. The registers of each macro form a strip along its pin edge. SPI and
+the register file lie below the north row's middle gap, where the north pads
+enter, and the test pins enter through the south row's gaps.
+
+Area budget
+   The macros take 10 x 491,634 + 2 x 93,181 um2 = 5.10 mm2 of a core of
+   about 11.5 mm2. The logic is planned at 31,000 cells, about 0.7 mm2 with
+   scan and the clock tree. The final outline follows from a core
+   utilization of 52% once the RTL is frozen.
+
+Power
+   The core ring and grid are on TopMetal1 (vertical) and TopMetal2
+   (horizontal), and Metal5 straps cross each macro's Metal4 supply pins.
+   Standard-cell rails on Metal1 join TopMetal1 through via stacks. Signals
+   route on Metal1 to Metal5. The static IR drop limit of 2% at 1.25 times
+   the peak workload is held as 1.6% at the peak workload. The peak is the
+   LDC decode of a maximum-erasure cluster while the other buffer fills at
+   full rate, so the activity for IR drop is recorded in that window of the
+   workload run, not averaged over the idle part of the cluster period.
