@@ -10,7 +10,24 @@ module rx_port (
   output logic [8:0] fifo_wr_data
 );
 
-  assign fifo_wr_en = 1'b0;
-  assign fifo_wr_data = '0;
+  logic       pad_valid;
+  logic       pad_sync;
+  logic [7:0] pad_data;
+
+  // Capture the pads
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      pad_valid <= 1'b0;
+      pad_sync <= 1'b0;
+      pad_data <= '0;
+    end else begin
+      pad_valid <= rx_valid;
+      pad_sync <= rx_sync & rx_valid;
+      pad_data <= rx_data;
+    end
+  end
+
+  assign fifo_wr_en = pad_valid;
+  assign fifo_wr_data = {pad_sync, pad_data};
 
 endmodule
