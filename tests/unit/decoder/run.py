@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+# Decoder unit tests
+
+import argparse
+import os
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
+RTL = os.path.join(ROOT, "rtl")
+BUILD = os.path.join(ROOT, "build", "dec")
+
+GF = ["gf_mul.sv", "gf_scale.sv", "gf_inv.sv"]
+UNITS = {
+    "kes": ["kes.sv", "gf_mul.sv"],
+    "chien_forney": ["chien_forney.sv"] + GF,
+}
+
+
+def run(command, log):
+    with open(log, "w") as handle:
+        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=BUILD).returncode
+
+
+def test(unit, seed, corrupt):
+    print(f"{unit}: generating vectors (seed {seed})", flush=True)
+    vectors = os.path.join(BUILD, f"{unit}_vectors.hex")
+    command = [sys.executable, os.path.join(HERE, "vectors.py"), unit, vectors, "--seed", str(seed)]
+    if corrupt:
+        command.append("--corrupt")
+    subprocess.run(command, check=True)
+    with open(vectors) as handle:
+        count = sum(1 for line in handle if line.strip())
+
+    print(f"{unit}: building the testbench", flush=True)
+    sources = [os.path.join(HERE, f"tb_{unit}.sv")] + [os.path.join(RTL, name) for name in UNITS[unit]]
+    build = [
+        "verilator", "--binary", "--timing", "-Wall", "-Wno-fatal", "-j", "2",
+        "--top-module", f"tb_{unit}", "-Mdir", f"{unit}_obj",
+    ] + sources
+    if run(build, os.path.join(BUILD, f"{unit}_build.log")) != 0:
+        print(f"{unit}: build failed, see build/dec/{unit}_build.log", flush=True)
+        return False
+
+    print(f"{unit}: simulating {count} vectors", flush=True)
+    log = os.path.join(BUILD, f"{unit}_sim.log")
+    status = run([os.path.join(BUILD, f"{unit}_obj", f"Vtb_{unit}"), f"+count={count}"], log)
+    with open(log) as handle:
+        summary = [line.strip() for line in handle if "passed" in line or "failed:" in line]
+    for line in summary:
+        print(f"  {line}", flush=True)
+    return status == 0 and any(" 0 failed" in line for line in summary)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("units", nargs="*", default=list(UNITS))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--corrupt", action="store_true", help="flip one expected value")
+    args = parser.parse_args()
+    os.makedirs(BUILD, exist_ok=True)
+    passed = 0
+    failed = 0
+    for unit in args.units:
+        if test(unit, args.seed, args.corrupt):
+            passed += 1
+        else:
+            failed += 1
+            print(f"{unit}: FAILED", flush=True)
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
