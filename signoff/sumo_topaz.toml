@@ -1,0 +1,41 @@
+# Sumo-Topaz sign-off configuration
+include = "signoff/sumo_topaz.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/sumo_topaz.v"
+def = "build/flow/results/final.def"
+gds = "build/flow/results/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Scan added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL ties scan_out low"
+
+# Power window
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
