@@ -1,0 +1,1 @@
+# Sumo-Topaz reference model
