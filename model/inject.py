@@ -38,7 +38,7 @@ def add_ldc_errors(stream, rng, codeword, count, avoid=()):
 
 
 def add_bis_errors(stream, rng, codeword, count):
-    """Put count errors at random symbols of a BIS codeword; return their indices f."""
+    """Put count errors at random symbols of a BIS codeword, and return their indices f."""
     indices = sorted(rng.sample(range(BIS.n), count))
     for s in indices:
         corrupt_bis(stream, codeword, s, nonzero(rng))
