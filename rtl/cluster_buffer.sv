@@ -52,9 +52,10 @@ module cluster_buffer (
   logic [5:0]  macro_busy;
   logic        gate_enable;
   logic        reg_clk;
+  logic [7:0]  lane_bytes;
   logic [63:0] lane_mask;
   logic [63:0] bank_write_data;
-  logic [63:0] bank_write_mask;
+  logic [7:0]  bank_byte_mask;
   logic [4:0]  bank_enable;
   logic [4:0]  bank_write;
   logic [10:0] bank_address [5];
@@ -80,13 +81,16 @@ module cluster_buffer (
   );
 
   // Select write data and bit mask
+  assign lane_bytes = 8'b0000_0001 << wr_lane;
+
   always_comb begin
-    lane_mask = '0;
-    lane_mask[8*wr_lane +: 8] = 8'hFF;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_mask[8*lane +: 8] = {8{lane_bytes[lane]}};
+    end
   end
 
   assign bank_write_data = decode_mode ? dec_wdata : {8{wr_byte}};
-  assign bank_write_mask = decode_mode ? {64{1'b1}} : lane_mask;
+  assign bank_byte_mask = decode_mode ? 8'hFF : lane_bytes;
   assign small_write_data = decode_mode ? dec_small_wdata : {8{wr_byte}};
   assign small_write_mask = decode_mode ? dec_small_wmask : lane_mask;
 
@@ -129,7 +133,7 @@ module cluster_buffer (
       .write     (bank_write[bank]),
       .address   (bank_address[bank]),
       .write_data(bank_write_data),
-      .write_mask(bank_write_mask),
+      .byte_mask (bank_byte_mask),
       .bist_en   (bist_en),
       .bist_men  (bist_men_bank),
       .bist_wen  (bist_wen),
@@ -168,13 +172,16 @@ module cluster_buffer (
   // Check that no bank gets two requests in a cycle
   logic bist_access;
   logic functional_access;
+  logic [4:0] bank_writes;
+
+  assign bank_writes = dec_bank_en & dec_bank_we;
 
   assign bist_access = (bist_men_bank | bist_men_small) & (bist_wen | bist_ren);
   assign functional_access = (|bank_enable) | small_enable;
 
   single_bank_write : assert property (
     @(posedge clk) disable iff (!rst_n)
-      decode_mode |-> $onehot0(dec_bank_en & dec_bank_we)
+      !decode_mode || ((bank_writes & (bank_writes - 5'd1)) == 5'd0)
   );
 
   bist_or_functional : assert property (
@@ -184,12 +191,12 @@ module cluster_buffer (
 
   writer_bank_in_range : assert property (
     @(posedge clk) disable iff (!rst_n)
-      (fill_mode && wr_en && !wr_small) |-> (wr_bank < 3'd5)
+      !(fill_mode && wr_en && !wr_small) || (wr_bank < 3'd5)
   );
 
   reader_bank_in_range : assert property (
     @(posedge clk) disable iff (!rst_n)
-      (output_mode && rd_en && !rd_small) |-> (rd_bank < 3'd5)
+      !(output_mode && rd_en && !rd_small) || (rd_bank < 3'd5)
   );
 
 endmodule

@@ -263,7 +263,7 @@ module deint_writer (
 
   held_byte_stays : assert property (
     @(posedge clk) disable iff (!rst_n || soft_rst)
-      (state == StateClaim) |-> fifo_valid
+      (state != StateClaim) || fifo_valid
   );
 
 endmodule

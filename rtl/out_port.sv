@@ -227,7 +227,7 @@ module out_port #(
 
   start_when_idle : assert property (
     @(posedge clk) disable iff (!rst_n || soft_rst)
-      out_start |-> (state == StateIdle)
+      !out_start || (state == StateIdle)
   );
 
 endmodule

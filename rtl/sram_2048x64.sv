@@ -8,7 +8,7 @@ module sram_2048x64 (
   input  logic        write,
   input  logic [10:0] address,
   input  logic [63:0] write_data,
-  input  logic [63:0] write_mask,
+  input  logic [7:0]  byte_mask,
   input  logic        bist_en,
   input  logic        bist_men,
   input  logic        bist_wen,
@@ -22,20 +22,19 @@ module sram_2048x64 (
   logic        macro_men;
   logic        macro_wen;
   logic        macro_ren;
-  logic [10:0] macro_addr;
-  logic [63:0] macro_din;
-  logic [63:0] macro_bm;
   logic        macro_bist_en;
   logic        macro_bist_men;
   logic        macro_bist_wen;
   logic        macro_bist_ren;
-  logic [10:0] macro_bist_addr;
-  logic [63:0] macro_bist_din;
+  logic [10:0] macro_addr;
+  logic [63:0] macro_din;
+  logic [7:0]  macro_mask;
+  logic [63:0] macro_bm;
   logic [63:0] macro_dout;
   logic        read_issued;
   logic        data_held;
 
-  // Register the control pins
+  // Register the control pins of both ports
   always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_men <= 1'b0;
@@ -56,16 +55,18 @@ module sram_2048x64 (
     end
   end
 
-  // Register address and data of each request
+  // Both ports of the macro take these registers, and A_BIST_EN picks one inside the macro.
   always_ff @(posedge reg_clk) begin
-    if (enable) begin
-      macro_addr <= address;
-      macro_din <= write_data;
-      macro_bm <= write_mask;
+    if (bist_en ? bist_men : enable) begin
+      macro_addr <= bist_en ? bist_addr : address;
+      macro_din <= bist_en ? bist_din : write_data;
+      macro_mask <= bist_en ? '1 : byte_mask;
     end
-    if (bist_men) begin
-      macro_bist_addr <= bist_addr;
-      macro_bist_din <= bist_din;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      macro_bm[8*lane +: 8] = {8{macro_mask[lane]}};
     end
   end
 
@@ -84,9 +85,9 @@ module sram_2048x64 (
     .A_BIST_MEN (macro_bist_men),
     .A_BIST_WEN (macro_bist_wen),
     .A_BIST_REN (macro_bist_ren),
-    .A_BIST_ADDR(macro_bist_addr),
-    .A_BIST_DIN (macro_bist_din),
-    .A_BIST_BM  ({64{1'b1}})
+    .A_BIST_ADDR(macro_addr),
+    .A_BIST_DIN (macro_din),
+    .A_BIST_BM  (macro_bm)
   );
 
   // Capture read data, zero when not read
@@ -111,7 +112,7 @@ module sram_2048x64 (
 
   bist_switch_quiet : assert property (
     @(posedge clk) disable iff (!rst_n)
-      (macro_bist_en != $past(macro_bist_en)) |-> (!pin_access && !$past(pin_access))
+      (macro_bist_en == $past(macro_bist_en)) || (!pin_access && !$past(pin_access))
   );
 
 endmodule

@@ -22,20 +22,19 @@ module sram_256x64 (
   logic        macro_men;
   logic        macro_wen;
   logic        macro_ren;
-  logic [7:0]  macro_addr;
-  logic [63:0] macro_din;
-  logic [63:0] macro_bm;
   logic        macro_bist_en;
   logic        macro_bist_men;
   logic        macro_bist_wen;
   logic        macro_bist_ren;
-  logic [7:0]  macro_bist_addr;
-  logic [63:0] macro_bist_din;
+  logic [7:0]  macro_addr;
+  logic [63:0] macro_din;
+  logic [63:0] macro_mask;
+  logic [63:0] macro_bm;
   logic [63:0] macro_dout;
   logic        read_issued;
   logic        data_held;
 
-  // Register the control pins
+  // Register the control pins of both ports
   always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_men <= 1'b0;
@@ -56,18 +55,16 @@ module sram_256x64 (
     end
   end
 
-  // Register address and data of each request
+  // Both ports of the macro take these registers, and A_BIST_EN picks one inside the macro.
   always_ff @(posedge reg_clk) begin
-    if (enable) begin
-      macro_addr <= address;
-      macro_din <= write_data;
-      macro_bm <= write_mask;
-    end
-    if (bist_men) begin
-      macro_bist_addr <= bist_addr;
-      macro_bist_din <= bist_din;
+    if (bist_en ? bist_men : enable) begin
+      macro_addr <= bist_en ? bist_addr : address;
+      macro_din <= bist_en ? bist_din : write_data;
+      macro_mask <= bist_en ? '1 : write_mask;
     end
   end
+
+  assign macro_bm = macro_mask;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist  u_macro (
     .A_CLK      (clk),
@@ -84,9 +81,9 @@ module sram_256x64 (
     .A_BIST_MEN (macro_bist_men),
     .A_BIST_WEN (macro_bist_wen),
     .A_BIST_REN (macro_bist_ren),
-    .A_BIST_ADDR(macro_bist_addr),
-    .A_BIST_DIN (macro_bist_din),
-    .A_BIST_BM  ({64{1'b1}})
+    .A_BIST_ADDR(macro_addr),
+    .A_BIST_DIN (macro_din),
+    .A_BIST_BM  (macro_bm)
   );
 
   // Capture read data, zero when not read
@@ -111,7 +108,7 @@ module sram_256x64 (
 
   bist_switch_quiet : assert property (
     @(posedge clk) disable iff (!rst_n)
-      (macro_bist_en != $past(macro_bist_en)) |-> (!pin_access && !$past(pin_access))
+      (macro_bist_en == $past(macro_bist_en)) || (!pin_access && !$past(pin_access))
   );
 
 endmodule
