@@ -287,7 +287,8 @@ module tb_cluster_buffer;
 
   initial begin
     string fault;
-    bit break_rule = 1'b0;
+    bit break_rule;
+    break_rule = 1'b0;
     for (int slot_index = 0; slot_index < Depth; slot_index++) begin
       expected_rdata[slot_index] = '0;
       expected_small[slot_index] = '0;

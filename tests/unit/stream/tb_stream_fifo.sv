@@ -83,6 +83,10 @@ module tb_stream_fifo;
 
   initial begin
     int start_phase;
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
     rx_period = 15150;
     void'($value$plusargs("rx_period=%d", rx_period));
     start_phase = $urandom_range(rx_period);
