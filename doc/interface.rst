@@ -257,11 +257,12 @@ values are zero unless stated.
    * - 0x09
      - ``SYMBOLS_CORRECTED``
      - RO
-     - LDC symbols corrected in the last cluster
+     - LDC symbols (data and check) corrected in the last cluster
    * - 0x0A
      - ``ERASURES``
      - RO
-     - LDC symbols of the last cluster flagged as erased, saturating at 65,535
+     - LDC symbols of the last cluster in erased runs, including those of
+       codewords decoded for errors only, saturating at 65,535
    * - 0x0B
      - ``DROPPED``
      - RO

@@ -91,7 +91,13 @@ and its erasure positions. The key equation is solved by the inversionless
 Berlekamp-Massey algorithm with erasure initialization, run for exactly 32
 iterations: iterations 1 to rho multiply the locator by (1 + alpha^P x) for
 each erasure position P, and the rest compute a discrepancy and update the
-locator Lambda(x) and its length L. The error evaluator is
+locator Lambda(x) and its length L. The solver starts with Lambda = B = 1,
+gamma = 1 and L = 0. An erasure step sets B to the new locator and L to the
+step number, so after rho steps L = rho and B is the erasure locator. A
+discrepancy step computes Delta = sum of Lambda_j S_(r-1-j) and replaces
+Lambda by gamma Lambda + Delta x B. When Delta is not zero and
+2L <= r - 1 + rho, it then sets B to the old Lambda, L to r + rho - L and
+gamma to Delta, and otherwise B to x B. The error evaluator is
 Omega(x) = S(x) Lambda(x) mod x^32, with S(x) = S_0 + S_1 x + ... + S_31 x^31.
 The error value at position P, with X = alpha^P, is::
 
@@ -106,10 +112,15 @@ any of these holds:
 * the number of positions P of the codeword's own range (0 to 247 for LDC,
   0 to 61 for BIS) with Lambda(alpha^-P) = 0 differs from L.
 
+The degree rule never decides alone, because in this algorithm the degree
+never exceeds L, and a lower degree leaves fewer than L roots. It is kept as
+a cheap early flag.
+
 Otherwise the codeword is *correctable*, and each symbol at a root position
 is replaced by the received symbol plus (XOR) its error value. A symbol whose
 error value is zero, such as an erasure that was received right, is not
-counted as corrected. An uncorrectable codeword is left exactly as received,
+counted as corrected. Check symbols count like data symbols. An
+uncorrectable codeword is left exactly as received,
 and its words leave the output port with ``out_err`` high. A codeword with
 zero syndromes and no erasures is correctable with nothing to correct.
 
