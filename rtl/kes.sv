@@ -201,16 +201,16 @@ module kes (
     end
   end
 
-  // Verdict terms of the final locator
-  logic [5:0] degree;
+  // Verdict terms of the final locator: its degree equals L when coefficient L is the highest nonzero one
+  logic above_length;
+  logic at_length;
 
   always_comb begin
-    degree = '0;
+    above_length = 1'b0;
     for (int j = 1; j < 33; j++) begin
-      if (locator[j] != 8'h00) begin
-        degree = 6'(j);
-      end
+      above_length = above_length | ((locator[j] != 8'h00) && (6'(j) > length));
     end
+    at_length = locator[length] != 8'h00;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -222,7 +222,7 @@ module kes (
       degree_fail <= 1'b0;
     end else if (step == 7'd33) begin
       length_fail <= {1'b0, length, 1'b0} > 8'd32 + {2'b00, erasures_used};
-      degree_fail <= degree != length;
+      degree_fail <= !at_length || above_length;
     end
   end
 

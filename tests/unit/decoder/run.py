@@ -12,10 +12,14 @@ RTL = os.path.join(ROOT, "rtl")
 BUILD = os.path.join(ROOT, "build", "dec")
 
 GF = ["gf_mul.sv", "gf_scale.sv", "gf_inv.sv"]
+PIPELINE = ["decode_ctrl.sv", "syndrome_lanes.sv", "erasure_gen.sv", "kes.sv", "chien_forney.sv",
+            "writeback.sv", "bis_decoder.sv", "clock_gate.sv"] + GF
 UNITS = {
     "kes": ["kes.sv", "gf_mul.sv"],
     "chien_forney": ["chien_forney.sv"] + GF,
+    "decode_ctrl": PIPELINE,
 }
+CLUSTERS = ["mixed", "erasures"]
 
 
 def run(command, log):
@@ -23,18 +27,41 @@ def run(command, log):
         return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=BUILD).returncode
 
 
+def simulate(unit, arguments, log):
+    status = run([os.path.join(BUILD, f"{unit}_obj", f"Vtb_{unit}")] + arguments, log)
+    with open(log) as handle:
+        summary = [line.strip() for line in handle if "passed" in line or "error" in line or "failed:" in line]
+    for line in summary[:12]:
+        print(f"  {line}", flush=True)
+    return status == 0 and any(" 0 failed" in line for line in summary)
+
+
 def test(unit, seed, corrupt):
-    print(f"{unit}: generating vectors (seed {seed})", flush=True)
-    vectors = os.path.join(BUILD, f"{unit}_vectors.hex")
-    command = [sys.executable, os.path.join(HERE, "vectors.py"), unit, vectors, "--seed", str(seed)]
-    if corrupt:
-        command.append("--corrupt")
-    subprocess.run(command, check=True)
-    with open(vectors) as handle:
-        count = sum(1 for line in handle if line.strip())
+    runs = []
+    if unit == "decode_ctrl":
+        for scenario in CLUSTERS:
+            print(f"{unit}: building the {scenario} cluster (seed {seed})", flush=True)
+            command = [sys.executable, os.path.join(HERE, "cluster.py"), scenario,
+                       os.path.join(BUILD, scenario), "--seed", str(seed)]
+            if corrupt:
+                command.append("--corrupt")
+            subprocess.run(command, check=True)
+            runs.append((scenario, [f"+prefix={scenario}"]))
+    else:
+        print(f"{unit}: generating vectors (seed {seed})", flush=True)
+        vectors = os.path.join(BUILD, f"{unit}_vectors.hex")
+        command = [sys.executable, os.path.join(HERE, "vectors.py"), unit, vectors, "--seed", str(seed)]
+        if corrupt:
+            command.append("--corrupt")
+        subprocess.run(command, check=True)
+        with open(vectors) as handle:
+            count = sum(1 for line in handle if line.strip())
+        runs.append((f"{count} vectors", [f"+count={count}"]))
 
     print(f"{unit}: building the testbench", flush=True)
     sources = [os.path.join(HERE, f"tb_{unit}.sv")] + [os.path.join(RTL, name) for name in UNITS[unit]]
+    if unit == "decode_ctrl":
+        sources.append(os.path.join(HERE, "sg13g2_slgcp_1.sv"))
     build = [
         "verilator", "--binary", "--timing", "-Wall", "-Wno-fatal", "-j", "2",
         "--top-module", f"tb_{unit}", "-Mdir", f"{unit}_obj",
@@ -43,14 +70,12 @@ def test(unit, seed, corrupt):
         print(f"{unit}: build failed, see build/dec/{unit}_build.log", flush=True)
         return False
 
-    print(f"{unit}: simulating {count} vectors", flush=True)
-    log = os.path.join(BUILD, f"{unit}_sim.log")
-    status = run([os.path.join(BUILD, f"{unit}_obj", f"Vtb_{unit}"), f"+count={count}"], log)
-    with open(log) as handle:
-        summary = [line.strip() for line in handle if "passed" in line or "failed:" in line]
-    for line in summary:
-        print(f"  {line}", flush=True)
-    return status == 0 and any(" 0 failed" in line for line in summary)
+    result = True
+    for name, arguments in runs:
+        print(f"{unit}: simulating {name}", flush=True)
+        log = os.path.join(BUILD, f"{unit}_{name.split()[0]}_sim.log")
+        result = simulate(unit, arguments, log) and result
+    return result
 
 
 def main():

@@ -1,0 +1,276 @@
+// Decoder testbench: one cluster through a buffer model
+
+module tb_decode_ctrl;
+
+  logic clk;
+  logic rst_n;
+  logic soft_rst;
+  logic fill_start;
+  logic fill_abort;
+  logic fill_done;
+  logic fill_buffer;
+  logic free_valid;
+  logic free_buffer;
+  logic [1:0] mode0;
+  logic [1:0] mode1;
+  logic dec_buffer;
+  logic [4:0] dec_bank_en;
+  logic [4:0] dec_bank_we;
+  logic [54:0] dec_bank_addr;
+  logic [63:0] dec_wdata;
+  logic dec_small_en;
+  logic dec_small_we;
+  logic [7:0] dec_small_addr;
+  logic [63:0] dec_small_wdata;
+  logic [63:0] dec_small_wmask;
+  logic [63:0] dec_rdata;
+  logic [63:0] dec_small_rdata;
+  logic out_start;
+  logic out_buffer;
+  logic out_done;
+  logic [1:0] buf_busy;
+  logic decoding;
+  logic output_active;
+  logic cluster_decoded;
+  logic [8:0] ldc_corrected;
+  logic [8:0] ldc_failed;
+  logic [4:0] bis_failed;
+  logic [15:0] symbols_corrected;
+  logic [15:0] erasures;
+
+  initial clk = 1'b0;
+  always #5 clk = ~clk;
+
+  decode_ctrl u_decode (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .soft_rst         (soft_rst),
+    .test_mode        (1'b0),
+    .fill_start       (fill_start),
+    .fill_abort       (fill_abort),
+    .fill_done        (fill_done),
+    .fill_buffer      (fill_buffer),
+    .free_valid       (free_valid),
+    .free_buffer      (free_buffer),
+    .mode0            (mode0),
+    .mode1            (mode1),
+    .dec_buffer       (dec_buffer),
+    .dec_bank_en      (dec_bank_en),
+    .dec_bank_we      (dec_bank_we),
+    .dec_bank_addr    (dec_bank_addr),
+    .dec_wdata        (dec_wdata),
+    .dec_small_en     (dec_small_en),
+    .dec_small_we     (dec_small_we),
+    .dec_small_addr   (dec_small_addr),
+    .dec_small_wdata  (dec_small_wdata),
+    .dec_small_wmask  (dec_small_wmask),
+    .dec_rdata        (dec_rdata),
+    .dec_small_rdata  (dec_small_rdata),
+    .out_start        (out_start),
+    .out_buffer       (out_buffer),
+    .out_done         (out_done),
+    .buf_busy         (buf_busy),
+    .decoding         (decoding),
+    .output_active    (output_active),
+    .cluster_decoded  (cluster_decoded),
+    .ldc_corrected    (ldc_corrected),
+    .ldc_failed       (ldc_failed),
+    .bis_failed       (bis_failed),
+    .symbols_corrected(symbols_corrected),
+    .erasures         (erasures)
+  );
+
+  // Buffer model: requests registered, macro access on the next edge, output registered after it
+  logic [63:0] bank [5][2048];
+  logic [63:0] small_word [256];
+  logic [63:0] expect_bank [5][2048];
+  logic [63:0] expect_small [256];
+  logic [15:0] expect_counters [5];
+
+  logic [4:0] request_en;
+  logic [4:0] request_we;
+  logic [54:0] request_addr;
+  logic [63:0] request_wdata;
+  logic request_small_en;
+  logic request_small_we;
+  logic [7:0] request_small_addr;
+  logic [63:0] request_small_wdata;
+  logic [63:0] request_small_wmask;
+  logic [63:0] macro_dout [5];
+  logic [4:0] macro_read;
+  logic [63:0] small_dout;
+  logic small_read;
+  logic [63:0] bank_out [5];
+
+  int errors = 0;
+
+  always_ff @(posedge clk) begin
+    request_en <= (mode0 == 2'd2 && dec_buffer == 1'b0) ? dec_bank_en : '0;
+    request_we <= dec_bank_we;
+    request_addr <= dec_bank_addr;
+    request_wdata <= dec_wdata;
+    request_small_en <= (mode0 == 2'd2 && dec_buffer == 1'b0) && dec_small_en;
+    request_small_we <= dec_small_we;
+    request_small_addr <= dec_small_addr;
+    request_small_wdata <= dec_small_wdata;
+    request_small_wmask <= dec_small_wmask;
+    if (dec_bank_en != '0 && mode0 != 2'd2) begin
+      $display("error: bank request outside decode mode");
+      errors++;
+    end
+    if ($countones(dec_bank_we) > 1) begin
+      $display("error: two bank writes in one cycle");
+      errors++;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 5; b++) begin
+      macro_read[b] <= request_en[b] && !request_we[b];
+      if (request_en[b]) begin
+        if (request_we[b]) begin
+          bank[b][request_addr[11 * b +: 11]] <= request_wdata;
+        end else begin
+          macro_dout[b] <= bank[b][request_addr[11 * b +: 11]];
+        end
+      end
+      bank_out[b] <= macro_read[b] ? macro_dout[b] : 64'd0;
+    end
+    small_read <= request_small_en && !request_small_we;
+    if (request_small_en) begin
+      if (request_small_we) begin
+        small_word[request_small_addr] <= (small_word[request_small_addr] & ~request_small_wmask)
+                                   | (request_small_wdata & request_small_wmask);
+      end else begin
+        small_dout <= small_word[request_small_addr];
+      end
+    end
+    dec_small_rdata <= small_read ? small_dout : 64'd0;
+  end
+
+  assign dec_rdata = bank_out[0] | bank_out[1] | bank_out[2] | bank_out[3] | bank_out[4];
+
+  // Cycle count after the reference edge: fill_done is high in cycle 0
+  int cycle = -1000000;
+
+  always_ff @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  int decoded_at = -1;
+  int out_start_at = -1;
+
+  always_ff @(posedge clk) begin
+    if (cluster_decoded) begin
+      decoded_at <= cycle;
+    end
+    if (out_start) begin
+      out_start_at <= cycle;
+    end
+  end
+
+  task automatic check(string what, int actual, int expected);
+    if (actual != expected) begin
+      $display("error: %s is %0d, expected %0d", what, actual, expected);
+      errors++;
+    end else begin
+      $display("%s %0d as expected", what, actual);
+    end
+  endtask
+
+  initial begin
+    string prefix;
+    int bad_words;
+    if (!$value$plusargs("prefix=%s", prefix)) begin
+      prefix = "mixed";
+    end
+    for (int b = 0; b < 5; b++) begin
+      $readmemh($sformatf("%s_bank%0d.hex", prefix, b), bank[b]);
+      $readmemh($sformatf("%s_expect_bank%0d.hex", prefix, b), expect_bank[b]);
+    end
+    $readmemh($sformatf("%s_small.hex", prefix), small_word);
+    $readmemh($sformatf("%s_expect_small.hex", prefix), expect_small);
+    $readmemh($sformatf("%s_counters.hex", prefix), expect_counters);
+
+    rst_n = 1'b0;
+    soft_rst = 1'b0;
+    fill_start = 1'b0;
+    fill_abort = 1'b0;
+    fill_done = 1'b0;
+    fill_buffer = 1'b0;
+    out_done = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    check("free buffer", int'(free_buffer), 0);
+
+    // Claim buffer 0, then end its fill
+    fill_start = 1'b1;
+    @(negedge clk);
+    fill_start = 1'b0;
+    check("mode of buffer 0 while filling", int'(mode0), 1);
+    check("free buffer while 0 fills", int'(free_buffer), 1);
+    repeat (5) @(negedge clk);
+    fill_done = 1'b1;
+    cycle = 0;
+    @(negedge clk);
+    fill_done = 1'b0;
+    check("mode of buffer 0 while decoding", int'(mode0), 2);
+    $display("cluster %s: decoding", prefix);
+
+    while (decoded_at < 0) begin
+      @(negedge clk);
+      if (cycle % 4000 == 0) begin
+        $display("cycle %0d", cycle);
+      end
+    end
+    check("cluster_decoded cycle", decoded_at, 22854);
+    check("ldc_corrected", int'(ldc_corrected), int'(expect_counters[0]));
+    check("ldc_failed", int'(ldc_failed), int'(expect_counters[1]));
+    check("bis_failed", int'(bis_failed), int'(expect_counters[2]));
+    check("symbols_corrected", int'(symbols_corrected), int'(expect_counters[3]));
+    check("erasures", int'(erasures), int'(expect_counters[4]));
+
+    while (out_start_at < 0) begin
+      @(negedge clk);
+    end
+    check("out_start cycle", out_start_at, 23991);
+    check("mode of buffer 0 during output", int'(mode0), 3);
+
+    bad_words = 0;
+    for (int b = 0; b < 5; b++) begin
+      for (int a = 0; a < 2048; a++) begin
+        if (bank[b][a] !== expect_bank[b][a]) begin
+          if (bad_words < 10) begin
+            $display("error: bank %0d address %0d holds %h, expected %h", b, a, bank[b][a], expect_bank[b][a]);
+          end
+          bad_words++;
+        end
+      end
+    end
+    for (int a = 0; a < 256; a++) begin
+      if (small_word[a] !== expect_small[a]) begin
+        if (bad_words < 10) begin
+          $display("error: small word %0d holds %h, expected %h", a, small_word[a], expect_small[a]);
+        end
+        bad_words++;
+      end
+    end
+    check("words that differ from the golden image", bad_words, 0);
+
+    // Release the buffer
+    repeat (10) @(negedge clk);
+    out_done = 1'b1;
+    @(negedge clk);
+    out_done = 1'b0;
+    check("mode of buffer 0 after output", int'(mode0), 0);
+    check("busy buffers after output", int'(buf_busy), 0);
+
+    $display("decode_ctrl %s: %0d passed, %0d failed", prefix, errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
+    if (errors != 0) begin
+      $fatal(1, "decode_ctrl: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
