@@ -249,14 +249,15 @@ module tb_out_port #(
       report_error("port still active 3 cycles into the soft reset");
     end
     repeat (5) @(negedge clk);
-    soft_rst = 1'b0;
     start_edge = -1;
     stopped = 1'b0;
-    repeat (10) @(negedge clk);
     $display("soft reset in mid-cluster: %0d errors", errors);
 
-    // A new cluster right after the reset
-    start_cluster();
+    // Start a new cluster in the first cycle after the reset
+    soft_rst = 1'b0;
+    out_start = 1'b1;
+    @(negedge clk);
+    out_start = 1'b0;
     while (seen < Words) @(negedge clk);
     repeat (20) @(negedge clk);
     $display("cluster after reset: %0d words, %0d errors", seen, errors);
