@@ -169,7 +169,7 @@ module cluster_buffer (
   assign rdata = bank_read_data[0] | bank_read_data[1] | bank_read_data[2] | bank_read_data[3] | bank_read_data[4];
   assign bist_dout = {small_rdata, bank_read_data[4], bank_read_data[3], bank_read_data[2], bank_read_data[1], bank_read_data[0]};
 
-  // Check that no bank gets two requests in a cycle
+  // Check for conflicting requests
   logic bist_access;
   logic functional_access;
   logic [4:0] bank_writes;
