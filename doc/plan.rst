@@ -206,12 +206,13 @@ Latency reference
    byte at the pad. In silicon the synchronizer can take one more core cycle.
    Counted in ``core_clk`` edges from the ``rx_clk`` edge that takes the last
    byte at the pad, the reference edge is therefore 4 or 5 edges later in
-   simulation and at most 6 in silicon (an ``rx_clk`` period is 1.36 core
-   periods).
+   simulation and at most 6 in silicon, with ``rx_clk`` at 66 MHz (an
+   ``rx_clk`` period is 1.36 core periods). At a lower ``rx_clk`` rate the
+   first step takes longer: at 32 MHz the count is 5 or 6 in simulation.
 
 Latency figure
    ``latency_cycles`` = N + 6 = 24,006 core cycles. This bounds, for every
-   cluster and every phase of ``rx_clk``, the number of core edges from the
+   cluster and every phase of ``rx_clk`` at 66 MHz, the number of core edges from the
    ``rx_clk`` edge that takes the last byte at the pad to the core edge that
    launches the first output word. The requirement is 48,000 or less.
 
@@ -244,7 +245,7 @@ Small macro
         - Contents
       * - 0 to 191
         - BIS codewords: symbol s of codeword b in word 8b + (s+2) div 8, byte
-          (s+2) mod 8; bytes 0 and 1 of word 8b are unused and read as zero
+          (s+2) mod 8; bytes 0 and 1 of word 8b are never written
       * - 192 to 215
         - BIS failure words: word 192 + b has bit s set when symbol s of BIS
           codeword b failed (bits 62 and 63 are zero)
