@@ -276,8 +276,10 @@ Access schedule
    correctable. Word i of codeword c is in bank (c+i) mod 5, so a read and a
    write in one cycle never meet in a bank, and the lanes never meet
    ``writeback``. The LDC verdict bit is written to the small macro on an odd
-   cycle. An assertion in ``cluster_buffer`` checks that no bank gets two
-   requests in a cycle. While a buffer is output, ``out_port`` reads one LDC
+   cycle. The decoder merges its requests into one per bank, and an
+   assertion there checks that the lanes and ``writeback`` never address one
+   bank in the same cycle. ``cluster_buffer`` checks that the banks get at
+   most one write a cycle and that no functional access meets a BIST one. While a buffer is output, ``out_port`` reads one LDC
    word every 4 cycles and a verdict word before each group of 64 codewords.
 
 Macro timing
