@@ -103,19 +103,23 @@ module tb_decode_ctrl;
   logic [63:0] bank_out [5];
 
   int errors = 0;
+  logic decode_mode;
+
+  // One memory image stands for whichever buffer decodes
+  assign decode_mode = (dec_buffer ? mode1 : mode0) == 2'd2;
 
   always_ff @(posedge clk) begin
-    request_en <= (mode0 == 2'd2 && dec_buffer == 1'b0) ? dec_bank_en : '0;
+    request_en <= decode_mode ? dec_bank_en : '0;
     request_we <= dec_bank_we;
     request_addr <= dec_bank_addr;
     request_wdata <= dec_wdata;
-    request_small_en <= (mode0 == 2'd2 && dec_buffer == 1'b0) && dec_small_en;
+    request_small_en <= decode_mode && dec_small_en;
     request_small_we <= dec_small_we;
     request_small_addr <= dec_small_addr;
     request_small_wdata <= dec_small_wdata;
     request_small_wmask <= dec_small_wmask;
-    if (dec_bank_en != '0 && mode0 != 2'd2) begin
-      $display("error: bank request outside decode mode");
+    if ((dec_bank_en != '0 || dec_small_en) && !decode_mode) begin
+      $display("error: request outside decode mode");
       errors++;
     end
     if ($countones(dec_bank_we) > 1) begin
@@ -178,9 +182,57 @@ module tb_decode_ctrl;
     end
   endtask
 
+  task automatic compare_image();
+    int bad_words;
+    bad_words = 0;
+    for (int b = 0; b < 5; b++) begin
+      for (int a = 0; a < 2048; a++) begin
+        if (bank[b][a] !== expect_bank[b][a]) begin
+          if (bad_words < 10) begin
+            $display("error: bank %0d address %0d holds %h, expected %h", b, a, bank[b][a], expect_bank[b][a]);
+          end
+          bad_words++;
+        end
+      end
+    end
+    for (int a = 0; a < 256; a++) begin
+      if (small_word[a] !== expect_small[a]) begin
+        if (bad_words < 10) begin
+          $display("error: small word %0d holds %h, expected %h", a, small_word[a], expect_small[a]);
+        end
+        bad_words++;
+      end
+    end
+    check("words that differ from the golden image", bad_words, 0);
+  endtask
+
+  // Claim a buffer and end its fill; the cycle count restarts at the reference edge
+  task automatic fill(output int buffer);
+    buffer = int'(free_buffer);
+    fill_buffer = free_buffer;
+    fill_start = 1'b1;
+    @(negedge clk);
+    fill_start = 1'b0;
+    repeat (5) @(negedge clk);
+    fill_done = 1'b1;
+    decoded_at = -1;
+    out_start_at = -1;
+    cycle = 0;
+    @(negedge clk);
+    fill_done = 1'b0;
+  endtask
+
+  task automatic finish_output();
+    repeat (10) @(negedge clk);
+    out_done = 1'b1;
+    @(negedge clk);
+    out_done = 1'b0;
+  endtask
+
   initial begin
     string prefix;
-    int bad_words;
+    int buffer;
+    int quiet;
     if (!$value$plusargs("prefix=%s", prefix)) begin
       prefix = "mixed";
     end
@@ -237,34 +289,51 @@ module tb_decode_ctrl;
     check("out_start cycle", out_start_at, 23991);
     check("mode of buffer 0 during output", int'(mode0), 3);
 
-    bad_words = 0;
-    for (int b = 0; b < 5; b++) begin
-      for (int a = 0; a < 2048; a++) begin
-        if (bank[b][a] !== expect_bank[b][a]) begin
-          if (bad_words < 10) begin
-            $display("error: bank %0d address %0d holds %h, expected %h", b, a, bank[b][a], expect_bank[b][a]);
-          end
-          bad_words++;
-        end
-      end
-    end
-    for (int a = 0; a < 256; a++) begin
-      if (small_word[a] !== expect_small[a]) begin
-        if (bad_words < 10) begin
-          $display("error: small word %0d holds %h, expected %h", a, small_word[a], expect_small[a]);
-        end
-        bad_words++;
-      end
-    end
-    check("words that differ from the golden image", bad_words, 0);
+    compare_image();
 
-    // Release the buffer
-    repeat (10) @(negedge clk);
-    out_done = 1'b1;
-    @(negedge clk);
-    out_done = 1'b0;
+    finish_output();
     check("mode of buffer 0 after output", int'(mode0), 0);
     check("busy buffers after output", int'(buf_busy), 0);
+
+    // Decoder soft reset in the LDC phase: the buffer is freed and the port falls quiet
+    $display("cluster %s: soft reset while decoding", prefix);
+    fill(buffer);
+    check("decoding buffer", int'(dec_buffer), buffer);
+    while (cycle < 9000) begin
+      @(negedge clk);
+    end
+    soft_rst = 1'b1;
+    @(negedge clk);
+    quiet = (dec_bank_en == '0 && !dec_small_en) ? 1 : 0;
+    // A cluster that ends during the reset is dropped
+    fill_buffer = free_buffer;
+    fill_start = 1'b1;
+    @(negedge clk);
+    fill_start = 1'b0;
+    fill_done = 1'b1;
+    @(negedge clk);
+    fill_done = 1'b0;
+    check("decoder port quiet in reset", quiet, 1);
+    check("busy buffers in reset", int'(buf_busy), 0);
+    check("decoding in reset", int'(decoding), 0);
+    soft_rst = 1'b0;
+
+    // Claim in the first cycle after the reset and decode again; the image is already decoded
+    fill(buffer);
+    $display("cluster %s: decoding again after the reset", prefix);
+    while (out_start_at < 0) begin
+      @(negedge clk);
+    end
+    check("cluster_decoded cycle after reset", decoded_at, 22854);
+    check("out_start cycle after reset", out_start_at, 23991);
+    check("ldc_corrected after reset", int'(ldc_corrected), 0);
+    check("ldc_failed after reset", int'(ldc_failed), int'(expect_counters[1]));
+    check("bis_failed after reset", int'(bis_failed), int'(expect_counters[2]));
+    check("symbols_corrected after reset", int'(symbols_corrected), 0);
+    check("erasures after reset", int'(erasures), int'(expect_counters[4]));
+    compare_image();
+    finish_output();
+    check("busy buffers at the end", int'(buf_busy), 0);
 
     $display("decode_ctrl %s: %0d passed, %0d failed", prefix, errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     if (errors != 0) begin
