@@ -1,0 +1,6 @@
+# Sumo-Topaz build
+
+.PHONY: all
+all: place
+
+include tools/flow.mk

@@ -1,0 +1,4 @@
+# Placed DEF
+
+read_db $::env(DATABASE)
+write_def $::env(DEF)
