@@ -442,7 +442,7 @@ module mbist (
 
   fifo_no_overflow : assert property (
     @(posedge clk) disable iff (!rst_n)
-      any_fail |-> (fifo_count != 2'd2 || (log_push && head_last))
+      !any_fail || fifo_count != 2'd2 || (log_push && head_last)
   );
 
   // Failure log

@@ -353,7 +353,7 @@ module mbist_tb;
     if (errors == 0) begin
       $display("MBIST TEST PASS");
     end else begin
-      $display("MBIST TEST FAIL: %0d errors", errors);
+      $error("MBIST TEST FAIL: %0d errors", errors);
     end
     $finish;
   end
@@ -361,7 +361,7 @@ module mbist_tb;
   // Stop a hung run
   initial begin
     #20ms;
-    $display("MBIST TEST FAIL: watchdog");
+    $error("MBIST TEST FAIL: watchdog");
     $finish;
   end
 
