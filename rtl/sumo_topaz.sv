@@ -71,7 +71,7 @@ module sumo_topaz (
   sg13g2_IOPadIn pad_scan_in3 (.pad(scan_in[3]), .p2c(scan_in_core[3]));
 
   // Output pads
-  // Forward the core clock net itself so that out_clk follows the tree of the output registers
+  // out_clk is the core clock net itself
   sg13g2_IOPadOut16mA pad_out_clk (.pad(out_clk), .c2p(core_clk_core));
   sg13g2_IOPadOut16mA pad_out_data0 (.pad(out_data[0]), .c2p(out_data_core[0]));
   sg13g2_IOPadOut16mA pad_out_data1 (.pad(out_data[1]), .c2p(out_data_core[1]));
