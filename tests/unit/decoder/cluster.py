@@ -105,6 +105,15 @@ def build(seed, scenario):
     # LDC decode
     corrected_ldc = []
     verdicts = []
+    stages = {"lanes": [], "writeback": [], "bis": []}
+    for b in range(BIS_CODEWORDS):
+        _, uncorrectable, roots, _ = g.decode(rx_bis[b], [])
+        mask = 0
+        for index, value in roots:
+            if value != 0:
+                mask |= 1 << (index + 2)
+        stages["bis"].append(format(mask, "016x") + format(int(uncorrectable), "02x"))
+        stages["lanes"].append(lanes_line(rx_bis[b], []))
     counters = {"ldc_corrected": 0, "ldc_failed": 0, "bis_failed": bis_failed,
                 "symbols_corrected": 0, "erasures": 0}
     for c in range(LDC_CODEWORDS):
@@ -112,6 +121,8 @@ def build(seed, scenario):
         counters["erasures"] += len(erased)
         corrected, uncorrectable, roots, _ = g.decode(rx_ldc[c], erased)
         verdicts.append(uncorrectable)
+        stages["lanes"].append(lanes_line(rx_ldc[c], erased))
+        stages["writeback"].append(writeback_line(roots, uncorrectable))
         if uncorrectable:
             counters["ldc_failed"] += 1
         else:
@@ -123,7 +134,33 @@ def build(seed, scenario):
     counters["erasures"] = min(counters["erasures"], 65535)
     good = sum(1 for c in range(LDC_CODEWORDS) if corrected_ldc[c] == ldc[c])
     print(f"cluster {scenario}: {counters}, {good} LDC codewords equal the sent ones", flush=True)
-    return rx_ldc, rx_bis, corrected_ldc, failure_words, map_words, verdicts, counters, rng
+    return rx_ldc, rx_bis, corrected_ldc, failure_words, map_words, verdicts, counters, rng, stages
+
+
+def hex_bytes(values, count):
+    word = 0
+    for index, value in enumerate(values[:count]):
+        word |= value << (8 * index)
+    return format(word, f"0{2 * count}x")
+
+
+def lanes_line(received, erased):
+    # Syndromes, the first 32 erasure locators in stream order, rho and the erasure count
+    n = len(received)
+    locators = [g.alpha(n - 1 - index) for index in erased]
+    rho = len(erased) if len(erased) <= 32 else 0
+    return (format(len(erased), "02x") + format(rho, "02x")
+            + hex_bytes(locators, 32) + hex_bytes(g.syndromes(received), 32))
+
+
+def writeback_line(roots, uncorrectable):
+    fixes = [(index, value) for index, value in roots if value != 0][:32]
+    words = 0
+    for index, _ in fixes:
+        words |= 1 << (index >> 3)
+    return (format(words, "08x") + hex_bytes([v for _, v in fixes], 32)
+            + hex_bytes([i for i, _ in fixes], 32) + format(len(fixes), "02x")
+            + format(int(uncorrectable), "02x"))
 
 
 def ldc_image(codewords):
@@ -151,7 +188,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true")
     args = parser.parse_args()
-    rx_ldc, rx_bis, corrected_ldc, failure_words, map_words, verdicts, counters, rng = build(args.seed, args.scenario)
+    rx_ldc, rx_bis, corrected_ldc, failure_words, map_words, verdicts, counters, rng, stages = build(
+        args.seed, args.scenario)
 
     # Small macro as received: unused bytes and the result words hold noise
     small = [rng.getrandbits(64) for _ in range(256)]
@@ -175,6 +213,7 @@ def main():
 
     if args.corrupt:
         corrected_ldc[3][10] ^= 1
+        expected_small[200] ^= 1 << 5
 
     for bank, words in enumerate(ldc_image(rx_ldc)):
         write_image(f"{args.prefix}_bank{bank}.hex", words)
@@ -182,6 +221,11 @@ def main():
         write_image(f"{args.prefix}_expect_bank{bank}.hex", words)
     write_image(f"{args.prefix}_small.hex", small)
     write_image(f"{args.prefix}_expect_small.hex", expected_small)
+    if args.corrupt:
+        stages["lanes"][30] = format(int(stages["lanes"][30], 16) ^ 1, f"0{len(stages['lanes'][30])}x")
+    for stage, lines in stages.items():
+        with open(f"{args.prefix}_{stage}.hex", "w") as handle:
+            handle.write("\n".join(lines) + "\n")
     with open(f"{args.prefix}_counters.hex", "w") as handle:
         for name in ["ldc_corrected", "ldc_failed", "bis_failed", "symbols_corrected", "erasures"]:
             handle.write(format(counters[name], "04x") + "\n")

@@ -17,6 +17,9 @@ PIPELINE = ["decode_ctrl.sv", "syndrome_lanes.sv", "erasure_gen.sv", "kes.sv", "
 UNITS = {
     "kes": ["kes.sv", "gf_mul.sv"],
     "chien_forney": ["chien_forney.sv"] + GF,
+    "syndrome_lanes": ["syndrome_lanes.sv", "erasure_gen.sv"] + GF,
+    "writeback": ["writeback.sv"],
+    "bis_decoder": ["bis_decoder.sv"],
     "decode_ctrl": PIPELINE,
 }
 CLUSTERS = ["mixed", "erasures"]
@@ -38,15 +41,8 @@ def simulate(unit, arguments, log):
 
 def test(unit, seed, corrupt):
     runs = []
-    if unit == "decode_ctrl":
-        for scenario in CLUSTERS:
-            print(f"{unit}: building the {scenario} cluster (seed {seed})", flush=True)
-            command = [sys.executable, os.path.join(HERE, "cluster.py"), scenario,
-                       os.path.join(BUILD, scenario), "--seed", str(seed)]
-            if corrupt:
-                command.append("--corrupt")
-            subprocess.run(command, check=True)
-            runs.append((scenario, [f"+prefix={scenario}"]))
+    if unit != "kes" and unit != "chien_forney":
+        runs = [(scenario, [f"+prefix={scenario}"]) for scenario in CLUSTERS]
     else:
         print(f"{unit}: generating vectors (seed {seed})", flush=True)
         vectors = os.path.join(BUILD, f"{unit}_vectors.hex")
@@ -60,6 +56,8 @@ def test(unit, seed, corrupt):
 
     print(f"{unit}: building the testbench", flush=True)
     sources = [os.path.join(HERE, f"tb_{unit}.sv")] + [os.path.join(RTL, name) for name in UNITS[unit]]
+    if runs[0][0] in CLUSTERS:
+        sources.append(os.path.join(HERE, "buffer_model.sv"))
     if unit == "decode_ctrl":
         sources.append(os.path.join(HERE, "sg13g2_slgcp_1.sv"))
     build = [
@@ -85,6 +83,14 @@ def main():
     parser.add_argument("--corrupt", action="store_true", help="flip one expected value")
     args = parser.parse_args()
     os.makedirs(BUILD, exist_ok=True)
+    if any(unit not in ("kes", "chien_forney") for unit in args.units):
+        for scenario in CLUSTERS:
+            print(f"building the {scenario} cluster (seed {args.seed})", flush=True)
+            command = [sys.executable, os.path.join(HERE, "cluster.py"), scenario,
+                       os.path.join(BUILD, scenario), "--seed", str(args.seed)]
+            if args.corrupt:
+                command.append("--corrupt")
+            subprocess.run(command, check=True)
     passed = 0
     failed = 0
     for unit in args.units:

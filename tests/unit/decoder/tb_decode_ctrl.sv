@@ -80,44 +80,32 @@ module tb_decode_ctrl;
     .erasures         (erasures)
   );
 
-  // Buffer model: requests registered, macro access on the next edge, output registered after it
-  logic [63:0] bank [5][2048];
-  logic [63:0] small_word [256];
   logic [63:0] expect_bank [5][2048];
   logic [63:0] expect_small [256];
   logic [15:0] expect_counters [5];
-
-  logic [4:0] request_en;
-  logic [4:0] request_we;
-  logic [54:0] request_addr;
-  logic [63:0] request_wdata;
-  logic request_small_en;
-  logic request_small_we;
-  logic [7:0] request_small_addr;
-  logic [63:0] request_small_wdata;
-  logic [63:0] request_small_wmask;
-  logic [63:0] macro_dout [5];
-  logic [4:0] macro_read;
-  logic [63:0] small_dout;
-  logic small_read;
-  logic [63:0] bank_out [5];
-
   int errors = 0;
   logic decode_mode;
 
   // One memory image stands for whichever buffer decodes
   assign decode_mode = (dec_buffer ? mode1 : mode0) == 2'd2;
 
-  always_ff @(posedge clk) begin
-    request_en <= decode_mode ? dec_bank_en : '0;
-    request_we <= dec_bank_we;
-    request_addr <= dec_bank_addr;
-    request_wdata <= dec_wdata;
-    request_small_en <= decode_mode && dec_small_en;
-    request_small_we <= dec_small_we;
-    request_small_addr <= dec_small_addr;
-    request_small_wdata <= dec_small_wdata;
-    request_small_wmask <= dec_small_wmask;
+  buffer_model u_buffer (
+    .clk        (clk),
+    .enable     (decode_mode),
+    .bank_en    (dec_bank_en),
+    .bank_we    (dec_bank_we),
+    .bank_addr  (dec_bank_addr),
+    .wdata      (dec_wdata),
+    .small_en   (dec_small_en),
+    .small_we   (dec_small_we),
+    .small_addr (dec_small_addr),
+    .small_wdata(dec_small_wdata),
+    .small_wmask(dec_small_wmask),
+    .rdata      (dec_rdata),
+    .small_rdata(dec_small_rdata)
+  );
+
+  always @(posedge clk) begin
     if ((dec_bank_en != '0 || dec_small_en) && !decode_mode) begin
       $display("error: request outside decode mode");
       errors++;
@@ -128,43 +116,17 @@ module tb_decode_ctrl;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 5; b++) begin
-      macro_read[b] <= request_en[b] && !request_we[b];
-      if (request_en[b]) begin
-        if (request_we[b]) begin
-          bank[b][request_addr[11 * b +: 11]] <= request_wdata;
-        end else begin
-          macro_dout[b] <= bank[b][request_addr[11 * b +: 11]];
-        end
-      end
-      bank_out[b] <= macro_read[b] ? macro_dout[b] : 64'd0;
-    end
-    small_read <= request_small_en && !request_small_we;
-    if (request_small_en) begin
-      if (request_small_we) begin
-        small_word[request_small_addr] <= (small_word[request_small_addr] & ~request_small_wmask)
-                                   | (request_small_wdata & request_small_wmask);
-      end else begin
-        small_dout <= small_word[request_small_addr];
-      end
-    end
-    dec_small_rdata <= small_read ? small_dout : 64'd0;
-  end
-
-  assign dec_rdata = bank_out[0] | bank_out[1] | bank_out[2] | bank_out[3] | bank_out[4];
-
   // Cycle count after the reference edge: fill_done is high in cycle 0
   int cycle = -1000000;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     cycle <= cycle + 1;
   end
 
   int decoded_at = -1;
   int out_start_at = -1;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (cluster_decoded) begin
       decoded_at <= cycle;
     end
@@ -187,18 +149,18 @@ module tb_decode_ctrl;
     bad_words = 0;
     for (int b = 0; b < 5; b++) begin
       for (int a = 0; a < 2048; a++) begin
-        if (bank[b][a] !== expect_bank[b][a]) begin
+        if (u_buffer.bank[b][a] !== expect_bank[b][a]) begin
           if (bad_words < 10) begin
-            $display("error: bank %0d address %0d holds %h, expected %h", b, a, bank[b][a], expect_bank[b][a]);
+            $display("error: bank %0d address %0d holds %h, expected %h", b, a, u_buffer.bank[b][a], expect_bank[b][a]);
           end
           bad_words++;
         end
       end
     end
     for (int a = 0; a < 256; a++) begin
-      if (small_word[a] !== expect_small[a]) begin
+      if (u_buffer.small_word[a] !== expect_small[a]) begin
         if (bad_words < 10) begin
-          $display("error: small word %0d holds %h, expected %h", a, small_word[a], expect_small[a]);
+          $display("error: small word %0d holds %h, expected %h", a, u_buffer.small_word[a], expect_small[a]);
         end
         bad_words++;
       end
@@ -237,10 +199,10 @@ module tb_decode_ctrl;
       prefix = "mixed";
     end
     for (int b = 0; b < 5; b++) begin
-      $readmemh($sformatf("%s_bank%0d.hex", prefix, b), bank[b]);
+      $readmemh($sformatf("%s_bank%0d.hex", prefix, b), u_buffer.bank[b]);
       $readmemh($sformatf("%s_expect_bank%0d.hex", prefix, b), expect_bank[b]);
     end
-    $readmemh($sformatf("%s_small.hex", prefix), small_word);
+    $readmemh($sformatf("%s_small.hex", prefix), u_buffer.small_word);
     $readmemh($sformatf("%s_expect_small.hex", prefix), expect_small);
     $readmemh($sformatf("%s_counters.hex", prefix), expect_counters);
 
