@@ -313,12 +313,15 @@ the chip, and ``STATUS.MBIST_ACTIVE`` is set once the macros are switched to
 their BIST ports. Write ``MBIST_CTRL`` with ``START`` set to begin a run.
 ``BUSY`` is set from the start to the end of the run, and ``DONE`` and
 ``IRQ_STATUS.MBIST_DONE`` at its end. ``FAIL``, ``MBIST_FAILMAP`` and the
-``mbist_fail`` pin keep the result of the last run until the next ``START``.
-While the log is full the run stalls (``STALLED``). Read the head entry from
+``mbist_fail`` pin keep the result of the last run until the next ``START``,
+which also empties the log. When a failing read finds the log full, the run
+stalls (``STALLED``) until an entry is popped. Read the head entry from
 ``LOG_INFO`` to ``LOG_BITS3`` and write ``LOG_POP``, until ``LOG_INFO.VALID``
 is clear. Clear ``CTRL.MBIST_MODE`` to leave the mode; a run still going is
-abandoned. A ``START`` outside MBIST mode or during a run is ignored. A run
-takes about 28,700 core cycles with both algorithms and no stalls.
+abandoned. Entering and leaving the mode each take 16 core cycles. A ``START``
+before ``MBIST_ACTIVE`` is set, or during a run, is ignored. A run
+takes 28,705 core cycles with both algorithms and no stalls (20,501 for
+March C- alone and 8,207 for the checkerboard).
 
 When requests meet
 ------------------
@@ -386,4 +389,5 @@ Registers of the register file are reset only by ``rst_n``. The soft reset
 bits stay set until they are written to 0.
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed and
-``rst_n`` acts directly, and ``spi_csn`` does not clear the SPI logic.
+``rst_n`` acts directly, and ``spi_csn`` does not clear the SPI logic, so
+SPI frames cannot be used in test mode.
