@@ -189,4 +189,12 @@ module bis_decoder (
     end
   end
 
+  // The two pad symbols are never corrected
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else if (start) begin
+      assert (symbol_corrected[1:0] == 2'b00);
+    end
+  end
+
 endmodule

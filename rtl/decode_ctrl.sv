@@ -305,7 +305,6 @@ module decode_ctrl #(
   logic [263:0] lambda;
   logic [255:0] omega;
   logic [5:0] length;
-  logic [5:0] erasures_used;
   logic length_fail;
   logic degree_fail;
 
@@ -321,7 +320,6 @@ module decode_ctrl #(
     .lambda          (lambda),
     .omega           (omega),
     .length          (length),
-    .erasures_used   (erasures_used),
     .length_fail     (length_fail),
     .degree_fail     (degree_fail)
   );
@@ -494,16 +492,18 @@ module decode_ctrl #(
     end
   end
 
-  // The solver must be idle at every slot boundary, or the slot is too short for it
-  always_ff @(posedge clk) begin
-    if (rst_n && coding && slot_cycle == '0) begin
-      assert (!kes_busy);
-    end
-  end
-
-  // One request a cycle on the small macro, and never two on one bank
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  // The solver and Chien must be idle at every slot boundary, or the slot is too short for them,
+  // and the map must be finished before the LDC lanes read it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      if (coding && slot_cycle == '0) begin
+        assert (!kes_busy);
+        assert (!chien_busy);
+      end
+      if (ldc_phase) begin
+        assert (!map_busy);
+      end
       assert (32'(lanes_small_en) + 32'(writeback_small_en) + 32'(bis_small_en) <= 1);
       assert ((lanes_bank_en & writeback_bank_en) == '0);
     end

@@ -14,13 +14,13 @@ module kes (
   output logic [263:0] lambda,
   output logic [255:0] omega,
   output logic [5:0]   length,
-  output logic [5:0]   erasures_used,
   output logic         length_fail,
   output logic         degree_fail
 );
 
   // Step 0 is idle, 1 to 32 iterate, 33 to 64 form the evaluator
   logic [6:0] step;
+  logic [5:0] erasures_used;
 
   logic [7:0] locator [33];
   logic [7:0] previous [33];

@@ -94,10 +94,10 @@ module writeback (
     end
   end
 
-  // Where the last three words were read
-  logic [2:0] history_read;
-  logic [2:0] history_bank [3];
-  logic [10:0] history_address [3];
+  // Where the last two words were read
+  logic [1:0] history_read;
+  logic [2:0] history_bank [2];
+  logic [10:0] history_address [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,7 +105,7 @@ module writeback (
     end else if (soft_rst) begin
       history_read <= '0;
     end else if (word_step) begin
-      history_read <= {history_read[1:0], read_word};
+      history_read <= {history_read[0], read_word};
     end
   end
 
@@ -113,10 +113,8 @@ module writeback (
     if (word_step) begin
       history_bank[0] <= step_bank;
       history_address[0] <= step_address;
-      for (int h = 1; h < 3; h++) begin
-        history_bank[h] <= history_bank[h - 1];
-        history_address[h] <= history_address[h - 1];
-      end
+      history_bank[1] <= history_bank[0];
+      history_address[1] <= history_address[0];
     end
   end
 
@@ -225,8 +223,9 @@ module writeback (
   end
 
   // An uncorrectable codeword is left exactly as received
-  always_ff @(posedge clk) begin
-    if (rst_n && bank_we != '0) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else if (bank_we != '0) begin
       assert (!failed);
     end
   end

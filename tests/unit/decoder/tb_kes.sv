@@ -2,9 +2,9 @@
 
 module tb_kes;
 
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic start = 1'b0;
+  logic clk;
+  logic rst_n;
+  logic start;
   logic [255:0] syndromes;
   logic [255:0] erasure_locators;
   logic [5:0] rho;
@@ -12,7 +12,6 @@ module tb_kes;
   logic [263:0] lambda;
   logic [255:0] omega;
   logic [5:0] length;
-  logic [5:0] erasures_used;
   logic length_fail;
   logic degree_fail;
 
@@ -21,6 +20,7 @@ module tb_kes;
   int passed = 0;
   int failed = 0;
 
+  initial clk = 1'b0;
   always #5 clk = ~clk;
 
   kes u_kes (
@@ -35,7 +35,6 @@ module tb_kes;
     .lambda          (lambda),
     .omega           (omega),
     .length          (length),
-    .erasures_used   (erasures_used),
     .length_fail     (length_fail),
     .degree_fail     (degree_fail)
   );
@@ -45,6 +44,8 @@ module tb_kes;
     logic [1055:0] vector;
     void'($value$plusargs("count=%d", count));
     $readmemh("kes_vectors.hex", vectors, 0, count - 1);
+    rst_n = 1'b0;
+    start = 1'b0;
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
     for (int n = 0; n < count; n++) begin
@@ -67,7 +68,6 @@ module tb_kes;
           && lambda == vector[783:520]
           && omega == vector[1039:784]
           && length == vector[1045:1040]
-          && erasures_used == vector[517:512]
           && length_fail == vector[1048]
           && degree_fail == vector[1049]) begin
         passed++;
