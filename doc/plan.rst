@@ -149,7 +149,7 @@ for each codeword.
    * - 1
      - ``kes``
      - one load cycle, 32 iterations one a cycle, then the 32 coefficients of
-       Omega one a cycle on the same 33 multipliers
+       Omega one a cycle on the same 32 discrepancy multipliers
    * - 2
      - ``chien_forney``
      - LANES positions a cycle; root count; Forney values; up to 32 held
@@ -183,7 +183,7 @@ Every time below counts core cycles from the *reference edge*, the
      - 27 slots, 1,782 cycles
    * - Run-erasure map, 31 words
      - 1,808
-     - 31 x 25 = 775 cycles
+     - 31 x 25 cycles and 5 to write the last word, 780 cycles
    * - LDC decode, 304 codewords through four stages
      - 2,592
      - 307 slots, 20,262 cycles
@@ -195,9 +195,11 @@ Every time below counts core cycles from the *reference edge*, the
      - 32,832 cycles
 
 ``decode_ctrl`` launches the first output word on the N-th core edge after
-the reference edge, N = 24,000, whatever the cluster holds. The margin of
-1,146 cycles between the end of decoding and N allows for pipeline
-registers that the implementation adds.
+the reference edge, N = 24,000, whatever the cluster holds. The last
+write-back is presented at cycle 22,851, and the counters are updated at
+22,854. The margin of 1,146 cycles between the end of decoding and N allows
+for pipeline registers that later timing fixes may add. ``out_port``
+starts its reads OUT_LEAD = 8 cycles ahead of the first word.
 
 Latency reference
    In simulation the reference edge is the third ``core_clk`` rising edge
@@ -264,19 +266,22 @@ Small macro
    LDC word i = k of every codeword, so one map read serves one LDC word.
    The BIS failure words are kept one a codeword, so that the BIS stage
    writes one word a slot. The map step then reads all 24 failure words for
-   each map word (24 reads and one write, 25 cycles).
+   each map word (24 reads and one write, 25 cycles). For map word k the
+   reads start at failure word 10k mod 24, so that the two BIS bytes around
+   each run arrive at fixed cycles of the window.
 
 Access schedule
    The byte writer stores each input byte with a byte mask, one byte a cycle.
    While a buffer decodes, the lanes read LDC words of codeword c+3 on even
    cycles of the slot (word i at cycle 2i) and the map word i of the small
    macro in the same cycle. ``writeback`` reads word i of codeword c at cycle
-   2i+1 and writes it back at cycle 2i+1+D, where D is even and D/2 is not a
-   multiple of 5, only when the word holds a correction and the codeword is
-   correctable. Word i of codeword c is in bank (c+i) mod 5, so a read and a
-   write in one cycle never meet in a bank, and the lanes never meet
-   ``writeback``. The LDC verdict bit is written to the small macro on an odd
-   cycle. The decoder merges its requests into one per bank, and an
+   2i-1 and writes it back at cycle 2i+3 (D = 4 cycles after its read), only
+   when the word holds a correction and the codeword is correctable. Word i
+   of codeword c is in bank (c+i) mod 5, and the write in a cycle is to word
+   i-2 when the read is to word i, so a read and a write in one cycle never
+   meet in a bank (D/2 = 2 is not a multiple of 5). The lanes use even cycles
+   and ``writeback`` odd ones. The LDC verdict bit is written to the small
+   macro at slot cycle -1, an odd cycle. The decoder merges its requests into one per bank, and an
    assertion there checks that the lanes and ``writeback`` never address one
    bank in the same cycle. ``cluster_buffer`` checks that the banks get at
    most one write a cycle and that no functional access meets a BIST one. While a buffer is output, ``out_port`` reads one LDC
