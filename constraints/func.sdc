@@ -22,11 +22,14 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports test_mode]
 # The scan enable is held low in functional operation.
 set_case_analysis 0 [get_ports scan_en]
+# Only the scan muxes read the scan inputs, and scan_en holds those on their functional input.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 # The memory test mode bit is clear in functional operation, so the BIST ports are idle.
 set_case_analysis 0 [get_pins u_core.u_regfile.mbist_mode*/Q]
 
-# Board loads, in pF
-set_load 8.0 [get_ports {out_clk out_data[*] out_valid out_sof out_err}]
+# Board drivers and loads, in pF
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 8.0 [all_outputs]
 
 # Read channel input, against the rx_clk pin
 set rx_inputs [get_ports {rx_data[*] rx_valid rx_sync}]
@@ -45,11 +48,10 @@ set_input_delay -clock spi_sck -min 0.0 $spi_inputs
 set_output_delay -clock spi_sck -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
-# Status outputs
-# irq and mbist_fail are levels that the host samples at any time, so only their settling time is bounded.
-set_max_delay 11.11 -ignore_clock_latency -to [get_ports {irq mbist_fail}]
-# The host reads these levels without a clock, so they have no hold requirement.
-set_false_path -hold -to [get_ports {irq mbist_fail}]
+# Status outputs, against core_clk
+set status_outputs [get_ports {irq mbist_fail scan_out[*]}]
+set_output_delay -clock core_clk -max 5.0 $status_outputs
+set_output_delay -clock core_clk -min 0.0 $status_outputs
 
 # Reset
 # rst_n is asserted asynchronously and released through the reset synchronizers, so its path is only bounded.

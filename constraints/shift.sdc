@@ -21,8 +21,9 @@ set_case_analysis 1 [get_ports scan_en]
 # The tester holds the chip out of reset while shifting.
 set_case_analysis 1 [get_ports rst_n]
 
-# Board loads, in pF
-set_load 8.0 [get_ports {out_clk out_data[*] out_valid out_sof out_err}]
+# Board drivers and loads, in pF
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 8.0 [all_outputs]
 
 # Scan chains, a quarter of the shift period each way
 set_input_delay -clock scan_clk -max 10.0 [get_ports {scan_in[*]}]
@@ -33,11 +34,11 @@ set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
 # Functional ports keep their own budgets against the shift clock
 set_input_delay -clock scan_clk -max 7.0 [get_ports {rx_data[*] rx_valid rx_sync}]
 set_input_delay -clock scan_clk -min 1.0 [get_ports {rx_data[*] rx_valid rx_sync}]
-set_output_delay -clock scan_clk -max 5.0 [get_ports {out_data[*] out_valid out_sof out_err}]
-set_output_delay -clock scan_clk -min 0.0 [get_ports {out_data[*] out_valid out_sof out_err}]
+set_output_delay -clock scan_clk -max 5.0 [get_ports {out_clk out_data[*] out_valid out_sof out_err}]
+set_output_delay -clock scan_clk -min 0.0 [get_ports {out_clk out_data[*] out_valid out_sof out_err}]
 set_input_delay -clock scan_clk -max 20.0 [get_ports {spi_mosi spi_csn}]
 set_input_delay -clock scan_clk -min 0.0 [get_ports {spi_mosi spi_csn}]
 set_output_delay -clock scan_clk -max 20.0 [get_ports spi_miso]
 set_output_delay -clock scan_clk -min 0.0 [get_ports spi_miso]
-set_output_delay -clock scan_clk -max 20.0 [get_ports {irq mbist_fail}]
+set_output_delay -clock scan_clk -max 5.0 [get_ports {irq mbist_fail}]
 set_output_delay -clock scan_clk -min 0.0 [get_ports {irq mbist_fail}]
