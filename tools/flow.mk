@@ -16,6 +16,11 @@ STAMPS := $(FLOW_BUILD)/stamps
 RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/sumo_topaz/base
 NETLIST := $(SYNTH_DIR)/sumo_topaz.v
 GP_DEF := $(FLOW_BUILD)/sumo_topaz.place_gp.def
+EQUIVALENCE_DIR = $(realpath $(FLOW_BUILD))/equivalence
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(KIT)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 PLACED_DEF := $(FLOW_BUILD)/sumo_topaz.place.def
 PLACED_PNG := $(REPO)/runs/sumo_topaz_place.png
 
@@ -48,8 +53,9 @@ $(eval $(call content-stamp,power_grid,flow/power_grid.tcl))
 .PHONY: FORCE
 FORCE:
 
-# Synthesis at the slow corner
-$(NETLIST): $(STAMPS)/rtl.md5
+# Synthesis at the slow corner. The netlist is replaced only when its
+# content changes, and synth.done records that synthesis has run.
+$(SYNTH_DIR)/synth.done: $(STAMPS)/rtl.md5
 	@mkdir -p $(SYNTH_DIR)
 	@echo "Synthesis of sumo_topaz from $(RTL_FILE_LIST)$(if $(LANES), with LANES = $(LANES))"
 	cd $(REPO) && env SYNTH_NETLIST=$(NETLIST).new SYNTH_THREADS=$(THREADS) \
@@ -58,7 +64,10 @@ $(NETLIST): $(STAMPS)/rtl.md5
 		$(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -E "^ +[0-9]+ +[0-9.]+ cells" $(SYNTH_DIR)/synth.log | head -1
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@cmp -s $(NETLIST).new $(NETLIST) && rm -f $(NETLIST).new || mv $(NETLIST).new $(NETLIST)
+	@touch $@
+
+$(NETLIST): $(SYNTH_DIR)/synth.done ;
 
 # Layout stages, each rerun only when its inputs change
 $(RESULTS)/1_synth.odb: $(NETLIST) $(STAMPS)/settings.md5
@@ -90,18 +99,18 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb
 
 # Placed views: DEF for sign-off, timing and a picture
 $(GP_DEF): $(RESULTS)/3_3_place_gp.odb
-	cd $(REPO) && env DATABASE=$< DEF=$@ $(PNR_RUN) flow/write_def.tcl > $(FLOW_BUILD)/write_gp_def.log 2>&1 \
+	cd $(REPO) && env DATABASE=$< DEF=$@ $(PNR_RUN) flow/write_views.tcl > $(FLOW_BUILD)/write_gp_def.log 2>&1 \
 		|| (tail -20 $(FLOW_BUILD)/write_gp_def.log; exit 1)
 
 $(PLACED_DEF): $(RESULTS)/3_place.odb
-	cd $(REPO) && env DATABASE=$< DEF=$@ $(PNR_RUN) flow/write_def.tcl > $(FLOW_BUILD)/write_def.log 2>&1 \
+	cd $(REPO) && env DATABASE=$< DEF=$@ $(PNR_RUN) flow/write_views.tcl > $(FLOW_BUILD)/write_def.log 2>&1 \
 		|| (tail -20 $(FLOW_BUILD)/write_def.log; exit 1)
 
-$(FLOW_BUILD)/place_timing.rpt: $(RESULTS)/3_place.odb
-	cd $(REPO) && env DATABASE=$< $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 \
+$(FLOW_BUILD)/place_timing_%.rpt: $(RESULTS)/3_place.odb $(REPO)/constraints/%.sdc
+	cd $(REPO) && env MODE=$* DATABASE=$< $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 \
 		|| (tail -20 $@.log; exit 1)
 	mv $@.log $@
-	@grep -E "^(wns|tns|worst)" $@ || true
+	@echo "Placed timing in $* mode:"; grep -E "^(wns|tns|worst)" $@
 
 $(PLACED_PNG): $(PLACED_DEF)
 	cd $(REPO) && env QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ \
@@ -109,7 +118,52 @@ $(PLACED_PNG): $(PLACED_DEF)
 		|| (tail -20 $(FLOW_BUILD)/picture.log; exit 1)
 
 .PHONY: synth floorplan place place-gp place-views
-synth: $(NETLIST)
+synth: $(SYNTH_DIR)/synth.done
 floorplan: $(RESULTS)/2_floorplan.odb
 place-gp: $(GP_DEF)
-place: $(PLACED_DEF) $(FLOW_BUILD)/place_timing.rpt $(PLACED_PNG)
+place: $(PLACED_DEF) $(PLACED_PNG) $(foreach mode,func mbist shift,$(FLOW_BUILD)/place_timing_$(mode).rpt)
+
+# Placed design checks in each mode
+.PHONY: check-design
+check-design: $(RESULTS)/3_3_place_gp.odb
+	@for mode in func shift mbist; do \
+		echo "Checking the globally placed design against constraints/$$mode.sdc"; \
+		(cd $(REPO) && env MODE=$$mode DATABASE=$< $(PNR_RUN) flow/check_design.tcl > $(FLOW_BUILD)/check_design_$$mode.log 2>&1); \
+		status=$$?; grep -E "^(FAIL|Checked|Design check)" $(FLOW_BUILD)/check_design_$$mode.log; \
+		test $$status -eq 0 || exit 1; \
+	done
+
+# Equivalence of the globally placed netlist with the RTL, run in the real
+# folder because the checker refuses a path through a link. The checker
+# holds scan_en low only at the port and takes pads for black boxes, so the
+# scan enable pad is read as a buffer in every copy to bring the constant to
+# the scan flops.
+SCAN_ENABLE_PAD_AS_BUFFER = s/sg13g2_IOPadIn(\s+pad_scan_en\s*\(.*?\);)/my $$b = $$1; $$b =~ s{\.p2c\(}{.X(}; $$b =~ s{\.pad\(}{.A(}; "sg13g2_buf_1$$b"/se
+
+.PHONY: equivalence
+equivalence: $(RESULTS)/3_3_place_gp.odb $(NETLIST)
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(FLOW_BUILD)/equivalence/in
+	cd $(REPO) && env DATABASE=$< NETLIST=$(EQUIVALENCE_DIR)/in/net.v $(PNR_RUN) flow/write_views.tcl \
+		> $(EQUIVALENCE_DIR)/write_netlist.log 2>&1 || (tail -20 $(EQUIVALENCE_DIR)/write_netlist.log; exit 1)
+	cd $(REPO) && $(SYNTHESIS) ref --top sumo_topaz --all-boxes $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+		$(if $(LANES),-G LANES=$(LANES)) -o $(EQUIVALENCE_DIR)/in/ref.v \
+		--findings $(EQUIVALENCE_DIR)/in/ref.findings -f $(RTL_FILE_LIST) > $(EQUIVALENCE_DIR)/ref.log 2>&1 \
+		|| (tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1)
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	for file in $(EQUIVALENCE_DIR)/in/ref.v $(EQUIVALENCE_DIR)/in/net.v $(EQUIVALENCE_DIR)/in/stages/*.v; do \
+		perl -0pi -e '$(SCAN_ENABLE_PAD_AS_BUFFER)' $$file; done
+	sed -e 's|@KIT@|$(KIT)|g' $(REPO)/tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	@echo "Proving the globally placed netlist equal to the RTL"
+	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
+		tail -5 run.log; test $$status -eq 0
+
+# The CI part of the flow: through global placement, then the checks
+.PHONY: ci-flow
+ci-flow: $(GP_DEF)
+	$(MAKE) --no-print-directory -f $(REPO)/Makefile check-design
+	$(MAKE) --no-print-directory -f $(REPO)/Makefile equivalence
+	@echo "Early sign-off on $(GP_DEF)"
+	cd $(REPO) && signoff run signoff/sumo_topaz.toml --early $(GP_DEF); echo $$? > $(FLOW_BUILD)/early.status
+	@echo "Floorplan check on $(GP_DEF)"
+	cd $(REPO) && python3 scripts/check_floorplan.py $(GP_DEF)
+	@test "$$(cat $(FLOW_BUILD)/early.status)" = 0 || (echo "Early sign-off failed"; exit 1)
