@@ -7,7 +7,7 @@ read_liberty $kit/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 read_liberty $kit/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 read_db $::env(DATABASE)
-read_sdc constraints/func.sdc
+read_sdc constraints/$::env(MODE).sdc
 source $kit/setRC.tcl
 estimate_parasitics -placement
 
@@ -20,9 +20,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Worst paths of each clock
-foreach clock {core_clk rx_clk spi_sck out_clk} {
-    puts "\nWorst setup paths to $clock"
-    report_checks -path_delay max -to [get_clocks $clock] -group_path_count 5 -format end
+foreach clock [all_clocks] {
+    puts "\nWorst setup paths to [get_name $clock]"
+    report_checks -path_delay max -to $clock -group_path_count 5 -format end
 }
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3
 

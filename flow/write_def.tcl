@@ -1,4 +1,0 @@
-# Placed DEF
-
-read_db $::env(DATABASE)
-write_def $::env(DEF)

@@ -1,0 +1,52 @@
+First synthesis of the RTL
+==========================
+
+The first synthesis of ``sumo_topaz`` at the slow corner (1.08 V, 125 C)
+counted 77,444 cells with ``LANES`` at its default of 4. The plan expected
+31,000. The count holds the 65 pads and the 12 macros, so the logic is
+77,367 cells, of which 9,851 are flops. The locked ``cells`` value of
+62,000 allows 93,000 synthesized cells, so the count is inside the limit,
+but it is 2.5 times the planned size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Synthesized
+   * - Cells (logic, pads and macros)
+     - 31,000
+     - 77,444
+   * - Flops
+     -
+     - 9,851
+   * - Logic area
+     - about 0.7 mm2 with scan and the clock tree
+     - 1.15 mm2 before scan
+   * - Macro area
+     - 5.10 mm2
+     - 5.10 mm2
+
+The largest cell groups are two-input XNOR gates (11,491), AND-OR-invert
+gates (11,255) and NAND gates (10,232), the mix of GF(2^8) multipliers.
+The flat netlist keeps module names on registers only. Counted by those,
+``u_decode`` holds 5,094 flops, ``u_mbist`` 2,056 and each ``u_buffer``
+990.
+
+Only ``LANES`` = 4 was tried. ``LANES`` is a parameter of
+``syndrome_lanes``, ``chien_forney`` and ``decode_ctrl`` alone, and
+neither ``sumo_topaz`` nor ``topaz_core`` passes it down, so synthesis
+cannot set it from the top. The counts at 2 and 8 are therefore not
+known yet, and need ``LANES`` as a parameter of ``sumo_topaz``.
+
+The core outline (4,250 um by 2,700 um) was kept for placement. With scan
+flops and the repair buffers the placed design fills 56% of the core, above
+the 52% target, so the outline has to grow when the netlist is frozen.
+
+Lines from ``build/synth/synth.log``::
+
+    77444  7184461.004 cells
+    11491   166794.159   sg13g2_xnor2_1
+    11255   122100.997   sg13g2_a22oi_1
+    10232    74259.761   sg13g2_nand2_1
+     9851   482588.669   sg13g2_dfrbpq_1
