@@ -212,12 +212,12 @@ module chien_forney #(
 
   // Root count
   logic [7:0] root_count;
-  logic [2:0] roots_now;
+  logic [3:0] roots_now;
 
   always_comb begin
     roots_now = '0;
     for (int k = 0; k < LANES; k++) begin
-      roots_now = roots_now + 3'(root_a[k]);
+      roots_now = roots_now + 4'(root_a[k]);
     end
   end
 

@@ -1,7 +1,9 @@
 // Decoder control
 
 module decode_ctrl #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int N = (LANES == 2) ? 44000 : 24000,
+  parameter int OUT_LEAD = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -49,15 +51,39 @@ module decode_ctrl #(
   output logic [15:0] erasures
 );
 
-  // Schedule in core cycles after the reference edge; a slot starts one cycle before its first read
-  localparam int SLOT = 66;
-  localparam int BIS_START = 15;
-  localparam int MAP_START = 1806;
-  localparam int LDC_START = 2591;
-  localparam int DECODE_END = 22854;
-  localparam int OUT_START = 23991;
   localparam int BIS_CODEWORDS = 24;
   localparam int LDC_CODEWORDS = 304;
+
+  // Slot length
+  localparam int BEATS = 8 / LANES;
+  localparam int READ_INTERVAL = (BEATS > 2) ? BEATS : 2;
+
+  // The lanes present their first read one cycle into the slot and get the data three cycles later.
+  // Chien needs its start cycle, two stages after the last step, and the write-back start cycle.
+  localparam int LANES_CYCLES = 4 + 30 * READ_INTERVAL + BEATS;
+  localparam int CHIEN_CYCLES = 1 + 248 / LANES + 2 + 1;
+  localparam int KES_CYCLES = 1 + 32 + 32;
+  localparam int PIPELINE_CYCLES = (LANES_CYCLES > CHIEN_CYCLES) ? LANES_CYCLES : CHIEN_CYCLES;
+  localparam int SLOT = (PIPELINE_CYCLES > KES_CYCLES) ? PIPELINE_CYCLES : KES_CYCLES;
+  localparam int SLOT_BITS = $clog2(SLOT);
+
+  // Schedule in cycles after the reference edge
+  localparam int BIS_START = 15;
+  localparam int MAP_START = BIS_START + (BIS_CODEWORDS + 3) * SLOT + 9;
+  localparam int MAP_CYCLES = 31 * 25 + 5;
+  localparam int LDC_START = MAP_START + MAP_CYCLES + 5;
+  localparam int DECODE_END = LDC_START + (LDC_CODEWORDS + 3) * SLOT + 1;
+  localparam int OUT_START = N - OUT_LEAD - 1;
+  localparam int TIMER_BITS = $clog2(N);
+
+  // Check the build
+  if (LANES != 2 && LANES != 4 && LANES != 8) begin : g_lanes_check
+    $error("decode_ctrl: LANES is %0d, not 2, 4 or 8", LANES);
+  end
+
+  if (OUT_START <= DECODE_END) begin : g_start_check
+    $error("decode_ctrl: out_start at %0d comes before the decoding ends at %0d", OUT_START, DECODE_END);
+  end
 
   localparam logic [1:0] FREE = 2'd0;
   localparam logic [1:0] FILL = 2'd1;
@@ -120,7 +146,7 @@ module decode_ctrl #(
   assign free_buffer = state[0] != FREE;
 
   // Cycle count of the cluster being decoded
-  logic [14:0] timer;
+  logic [TIMER_BITS - 1:0] timer;
   logic running;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -144,14 +170,14 @@ module decode_ctrl #(
       if (accept) begin
         running <= 1'b1;
         decoding <= 1'b1;
-        timer <= 15'd1;
+        timer <= TIMER_BITS'(1);
       end else if (running) begin
-        timer <= timer + 15'd1;
-        if (timer == 15'(DECODE_END - 1)) begin
+        timer <= timer + TIMER_BITS'(1);
+        if (timer == TIMER_BITS'(DECODE_END - 1)) begin
           cluster_decoded <= 1'b1;
           decoding <= 1'b0;
         end
-        if (timer == 15'(OUT_START - 1)) begin
+        if (timer == TIMER_BITS'(OUT_START - 1)) begin
           out_start <= 1'b1;
           running <= 1'b0;
         end
@@ -167,7 +193,7 @@ module decode_ctrl #(
   // Slots of the BIS and LDC phases
   logic bis_phase;
   logic ldc_phase;
-  logic [6:0] slot_cycle;
+  logic [SLOT_BITS - 1:0] slot_cycle;
   logic [8:0] slot;
   logic [8:0] slot_count;
   logic map_start;
@@ -188,14 +214,14 @@ module decode_ctrl #(
       slot <= '0;
       map_start <= 1'b0;
     end else begin
-      map_start <= running && timer == 15'(MAP_START - 1);
-      if (running && (timer == 15'(BIS_START - 1) || timer == 15'(LDC_START - 1))) begin
-        bis_phase <= timer == 15'(BIS_START - 1);
-        ldc_phase <= timer == 15'(LDC_START - 1);
+      map_start <= running && timer == TIMER_BITS'(MAP_START - 1);
+      if (running && (timer == TIMER_BITS'(BIS_START - 1) || timer == TIMER_BITS'(LDC_START - 1))) begin
+        bis_phase <= timer == TIMER_BITS'(BIS_START - 1);
+        ldc_phase <= timer == TIMER_BITS'(LDC_START - 1);
         slot_cycle <= '0;
         slot <= '0;
       end else if (bis_phase || ldc_phase) begin
-        if (slot_cycle == 7'(SLOT - 1)) begin
+        if (slot_cycle == SLOT_BITS'(SLOT - 1)) begin
           slot_cycle <= '0;
           slot <= slot + 9'd1;
           if (slot == slot_count - 9'd1) begin
@@ -203,7 +229,7 @@ module decode_ctrl #(
             ldc_phase <= 1'b0;
           end
         end else begin
-          slot_cycle <= slot_cycle + 7'd1;
+          slot_cycle <= slot_cycle + SLOT_BITS'(1);
         end
       end
     end
@@ -224,7 +250,7 @@ module decode_ctrl #(
   assign lanes_start = coding && slot_cycle == '0 && slot < codewords;
   assign kes_start = coding && slot_cycle == '0 && slot >= 9'd1 && slot <= codewords;
   assign chien_start = coding && slot_cycle == '0 && slot >= 9'd2 && slot <= codewords + 9'd1;
-  assign final_start = coding && slot_cycle == 7'(SLOT - 1) && slot >= 9'd2 && slot <= codewords + 9'd1;
+  assign final_start = coding && slot_cycle == SLOT_BITS'(SLOT - 1) && slot >= 9'd2 && slot <= codewords + 9'd1;
   assign final_codeword = slot - 9'd2;
 
   // Clock gates of the lanes, the solver and Chien
@@ -483,7 +509,7 @@ module decode_ctrl #(
       bis_failed <= '0;
       symbols_corrected <= '0;
       erasures <= '0;
-    end else if (running && timer == 15'(DECODE_END - 1)) begin
+    end else if (running && timer == TIMER_BITS'(DECODE_END - 1)) begin
       ldc_corrected <= count_ldc_corrected;
       ldc_failed <= count_ldc_failed;
       bis_failed <= count_bis_failed;
@@ -499,6 +525,10 @@ module decode_ctrl #(
     end else begin
       if (coding && slot_cycle == '0) begin
         assert (!kes_busy);
+        assert (!chien_busy);
+      end
+      // Write-back takes the verdict and the corrections one cycle before the boundary
+      if (final_start) begin
         assert (!chien_busy);
       end
       if (ldc_phase) begin

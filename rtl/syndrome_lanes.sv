@@ -33,9 +33,12 @@ module syndrome_lanes #(
 
   localparam int BEATS = 8 / LANES;
 
-  // Read sequence: one word every second cycle
+  // Write-back owns the odd cycles, so eight lanes still read on every second cycle only
+  localparam int READ_INTERVAL = (BEATS > 2) ? BEATS : 2;
+
+  // Read sequence: one word every READ_INTERVAL cycles
   logic reading;
-  logic gap;
+  logic [1:0] wait_cycles;
   logic held_bis;
   logic [4:0] next_word;
   logic [4:0] last_word;
@@ -54,7 +57,7 @@ module syndrome_lanes #(
   assign base_address = (codeword == '0) ? 11'd0 : address;
 
   always_comb begin
-    issue = start || (reading && !gap);
+    issue = start || (reading && wait_cycles == '0);
     issue_word = start ? 5'd0 : next_word;
     issue_bank = start ? base_bank : bank;
     issue_address = start ? base_address : address;
@@ -63,7 +66,7 @@ module syndrome_lanes #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
-      gap <= 1'b0;
+      wait_cycles <= '0;
       held_bis <= 1'b0;
       next_word <= '0;
       last_word <= '0;
@@ -76,7 +79,7 @@ module syndrome_lanes #(
       small_addr <= '0;
     end else if (soft_rst) begin
       reading <= 1'b0;
-      gap <= 1'b0;
+      wait_cycles <= '0;
       held_bis <= 1'b0;
       next_word <= '0;
       last_word <= '0;
@@ -93,13 +96,15 @@ module syndrome_lanes #(
         bis_codeword <= codeword[4:0];
         last_word <= bis ? 5'd7 : 5'd30;
         reading <= 1'b1;
-        gap <= 1'b1;
+        wait_cycles <= 2'(READ_INTERVAL - 1);
         next_word <= 5'd1;
       end else if (reading) begin
-        gap <= !gap;
-        if (!gap) begin
+        if (wait_cycles == '0) begin
+          wait_cycles <= 2'(READ_INTERVAL - 1);
           next_word <= next_word + 5'd1;
           reading <= next_word != last_word;
+        end else begin
+          wait_cycles <= wait_cycles - 2'd1;
         end
       end
 
@@ -293,6 +298,14 @@ module syndrome_lanes #(
 
   for (genvar e = 0; e < 32; e++) begin : g_erasure
     assign erasure_locators[8 * e +: 8] = erasure_list[e];
+  end
+
+  // The last beat of a codeword must be taken before the next one starts, or the slot is too short for the lanes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else if (start) begin
+      assert (!reading && arriving == '0 && beats_left == '0);
+    end
   end
 
   // More than 32 erasures selects errors-only decoding

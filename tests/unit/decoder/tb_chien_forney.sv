@@ -1,6 +1,8 @@
 // Chien search and Forney testbench
 
-module tb_chien_forney;
+module tb_chien_forney #(
+  parameter int LANES = 4
+);
 
   logic clk;
   logic rst_n;
@@ -27,7 +29,7 @@ module tb_chien_forney;
   initial clk = 1'b0;
   always #5 clk = ~clk;
 
-  chien_forney u_chien (
+  chien_forney #(.LANES(LANES)) u_chien (
     .clk              (clk),
     .rst_n            (rst_n),
     .soft_rst         (1'b0),
@@ -59,8 +61,10 @@ module tb_chien_forney;
 
   initial begin
     int busy_cycles;
+    int scan_cycles;
     int used;
     logic [1159:0] vector;
+    $display("chien_forney: LANES = %0d", LANES);
     rst_n = 1'b0;
     start = 1'b0;
     void'($value$plusargs("count=%d", count));
@@ -76,6 +80,7 @@ module tb_chien_forney;
       length_fail = vector[528];
       degree_fail = vector[529];
       bis = vector[530];
+      scan_cycles = (bis ? 64 : 248) / LANES + 2;
       start = 1'b1;
       @(negedge clk);
       start = 1'b0;
@@ -87,7 +92,7 @@ module tb_chien_forney;
         @(negedge clk);
       end
       used = int'(vector[551:544]);
-      if (busy_cycles <= 64
+      if (busy_cycles == scan_cycles
           && uncorrectable == vector[536]
           && correction_count == vector[549:544]
           && entries_match(correction_symbol, vector[807:552], used)
@@ -97,8 +102,8 @@ module tb_chien_forney;
         passed++;
       end else begin
         failed++;
-        $display("vector %0d failed: busy %0d cycles, uncorrectable %b expected %b, count %0d expected %0d",
-                 n, busy_cycles, uncorrectable, vector[536], correction_count, vector[551:544]);
+        $display("vector %0d failed: busy %0d cycles expected %0d, uncorrectable %b expected %b, count %0d expected %0d",
+                 n, busy_cycles, scan_cycles, uncorrectable, vector[536], correction_count, vector[551:544]);
       end
       if (n % 20 == 19) begin
         $display("chien_forney: %0d vectors done", n + 1);

@@ -1,6 +1,21 @@
 // Decoder testbench: one cluster through a buffer model
 
-module tb_decode_ctrl;
+module tb_decode_ctrl #(
+  parameter int LANES = 4
+);
+
+  // Expected schedule, in the cycle a request is presented
+  localparam int SLOT = (4 + 248 / LANES > 65) ? 4 + 248 / LANES : 65;
+  localparam int N = (LANES == 2) ? 44000 : 24000;
+  localparam int OUT_LEAD = 8;
+  localparam int BIS_FIRST = 16;
+  localparam int MAP_FIRST = BIS_FIRST + 27 * SLOT + 10;
+  localparam int MAP_LAST_WRITE = MAP_FIRST + 31 * 25 + 4;
+  localparam int LDC_FIRST = MAP_FIRST + 784;
+  localparam int LAST_VERDICT = LDC_FIRST + 306 * SLOT - 1;
+  localparam int LAST_WRITE_SLOT = LDC_FIRST + 306 * SLOT + 63;
+  localparam int DECODED = LDC_FIRST + 307 * SLOT;
+  localparam int OUT_START = N - OUT_LEAD - 1;
 
   logic clk;
   logic rst_n;
@@ -41,7 +56,7 @@ module tb_decode_ctrl;
   initial clk = 1'b0;
   always #5 clk = ~clk;
 
-  decode_ctrl u_decode (
+  decode_ctrl #(.LANES(LANES)) u_decode (
     .clk              (clk),
     .rst_n            (rst_n),
     .soft_rst         (soft_rst),
@@ -125,6 +140,12 @@ module tb_decode_ctrl;
 
   int decoded_at = -1;
   int out_start_at = -1;
+  int first_request_at = -1;
+  int map_first_at = -1;
+  int map_last_write_at = -1;
+  int ldc_first_at = -1;
+  int last_verdict_at = -1;
+  int last_bank_write_at = -1;
 
   always @(posedge clk) begin
     if (cluster_decoded) begin
@@ -135,6 +156,42 @@ module tb_decode_ctrl;
     end
   end
 
+  // Record the phases as seen at the decoder port
+  always @(posedge clk) begin
+    if (cycle >= 0) begin
+      if ((dec_bank_en != '0 || dec_small_en) && first_request_at < 0) begin
+        first_request_at <= cycle;
+      end
+      if (dec_small_en && !dec_small_we && dec_small_addr >= 8'd192 && dec_small_addr < 8'd216
+          && map_first_at < 0) begin
+        map_first_at <= cycle;
+      end
+      if (dec_small_en && dec_small_we && dec_small_addr >= 8'd216 && dec_small_addr < 8'd247) begin
+        map_last_write_at <= cycle;
+      end
+      if ((dec_bank_en & ~dec_bank_we) != '0 && ldc_first_at < 0) begin
+        ldc_first_at <= cycle;
+      end
+      if (dec_small_en && dec_small_we && dec_small_addr >= 8'd248) begin
+        last_verdict_at <= cycle;
+      end
+      if (dec_bank_we != '0) begin
+        last_bank_write_at <= cycle;
+      end
+    end
+  end
+
+  task automatic clear_events();
+    decoded_at = -1;
+    out_start_at = -1;
+    first_request_at = -1;
+    map_first_at = -1;
+    map_last_write_at = -1;
+    ldc_first_at = -1;
+    last_verdict_at = -1;
+    last_bank_write_at = -1;
+  endtask
+
   task automatic check(string what, int actual, int expected);
     if (actual != expected) begin
       $display("error: %s is %0d, expected %0d", what, actual, expected);
@@ -142,6 +199,31 @@ module tb_decode_ctrl;
     end else begin
       $display("%s %0d as expected", what, actual);
     end
+  endtask
+
+  // Last word write: the highest corrected word of the last correctable codeword with corrections
+  logic [559:0] writeback_lines [304];
+
+  function automatic int last_write_expected();
+    int found;
+    found = -1;
+    for (int c = 0; c < 304; c++) begin
+      for (int i = 0; i < 31; i++) begin
+        if (!writeback_lines[c][0] && writeback_lines[c][528 + i]) begin
+          found = LDC_FIRST + (c + 3) * SLOT + 2 * i + 3;
+        end
+      end
+    end
+    return found;
+  endfunction
+
+  task automatic check_schedule(logic corrections);
+    check("first request cycle", first_request_at, BIS_FIRST);
+    check("first map read cycle", map_first_at, MAP_FIRST);
+    check("last map write cycle", map_last_write_at, MAP_LAST_WRITE);
+    check("first LDC read cycle", ldc_first_at, LDC_FIRST);
+    check("last verdict write cycle", last_verdict_at, LAST_VERDICT);
+    check("last word write cycle", last_bank_write_at, corrections ? last_write_expected() : -1);
   endtask
 
   task automatic compare_image();
@@ -177,8 +259,7 @@ module tb_decode_ctrl;
     fill_start = 1'b0;
     repeat (5) @(negedge clk);
     fill_done = 1'b1;
-    decoded_at = -1;
-    out_start_at = -1;
+    clear_events();
     cycle = 0;
     @(negedge clk);
     fill_done = 1'b0;
@@ -205,6 +286,10 @@ module tb_decode_ctrl;
     $readmemh($sformatf("%s_small.hex", prefix), u_buffer.small_word);
     $readmemh($sformatf("%s_expect_small.hex", prefix), expect_small);
     $readmemh($sformatf("%s_counters.hex", prefix), expect_counters);
+    $readmemh($sformatf("%s_writeback.hex", prefix), writeback_lines);
+    $display("decode_ctrl: LANES = %0d, slot of %0d cycles, N = %0d", LANES, SLOT, N);
+    $display("decode_ctrl: write-back of the last codeword may write up to cycle %0d, decoding ends at %0d",
+             LAST_WRITE_SLOT, DECODED);
 
     rst_n = 1'b0;
     soft_rst = 1'b0;
@@ -238,7 +323,7 @@ module tb_decode_ctrl;
         $display("cycle %0d", cycle);
       end
     end
-    check("cluster_decoded cycle", decoded_at, 22854);
+    check("cluster_decoded cycle", decoded_at, DECODED);
     check("ldc_corrected", int'(ldc_corrected), int'(expect_counters[0]));
     check("ldc_failed", int'(ldc_failed), int'(expect_counters[1]));
     check("bis_failed", int'(bis_failed), int'(expect_counters[2]));
@@ -248,8 +333,9 @@ module tb_decode_ctrl;
     while (out_start_at < 0) begin
       @(negedge clk);
     end
-    check("out_start cycle", out_start_at, 23991);
+    check("out_start cycle", out_start_at, OUT_START);
     check("mode of buffer 0 during output", int'(mode0), 3);
+    check_schedule(1'b1);
 
     compare_image();
 
@@ -261,7 +347,7 @@ module tb_decode_ctrl;
     $display("cluster %s: soft reset while decoding", prefix);
     fill(buffer);
     check("decoding buffer", int'(dec_buffer), buffer);
-    while (cycle < 9000) begin
+    while (cycle < LDC_FIRST + 50 * SLOT) begin
       @(negedge clk);
     end
     soft_rst = 1'b1;
@@ -286,8 +372,9 @@ module tb_decode_ctrl;
     while (out_start_at < 0) begin
       @(negedge clk);
     end
-    check("cluster_decoded cycle after reset", decoded_at, 22854);
-    check("out_start cycle after reset", out_start_at, 23991);
+    check("cluster_decoded cycle after reset", decoded_at, DECODED);
+    check("out_start cycle after reset", out_start_at, OUT_START);
+    check_schedule(1'b0);
     check("ldc_corrected after reset", int'(ldc_corrected), 0);
     check("ldc_failed after reset", int'(ldc_failed), int'(expect_counters[1]));
     check("bis_failed after reset", int'(bis_failed), int'(expect_counters[2]));

@@ -1,6 +1,13 @@
 // Syndrome lanes and erasure flags testbench
 
-module tb_syndrome_lanes;
+module tb_syndrome_lanes #(
+  parameter int LANES = 4
+);
+
+  // Shortest slot for the lanes: request, three-cycle read, 31 words
+  localparam int BEATS = 8 / LANES;
+  localparam int READ_INTERVAL = (BEATS > 2) ? BEATS : 2;
+  localparam int SLOT = 4 + 30 * READ_INTERVAL + BEATS;
 
   logic clk;
   logic rst_n;
@@ -27,7 +34,7 @@ module tb_syndrome_lanes;
   initial clk = 1'b0;
   always #5 clk = ~clk;
 
-  syndrome_lanes u_lanes (
+  syndrome_lanes #(.LANES(LANES)) u_lanes (
     .clk             (clk),
     .rst_n           (rst_n),
     .soft_rst        (1'b0),
@@ -115,7 +122,8 @@ module tb_syndrome_lanes;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
-    // 24 BIS codewords, then 304 LDC codewords, one slot of 66 cycles each
+    // 24 BIS codewords, then 304 LDC codewords, one slot each
+    $display("syndrome_lanes: LANES = %0d, slot of %0d cycles", LANES, SLOT);
     for (int n = 0; n <= 328; n++) begin
       @(negedge clk);
       if (n > 0) begin
@@ -130,7 +138,7 @@ module tb_syndrome_lanes;
         start = 1'b1;
         @(negedge clk);
         start = 1'b0;
-        repeat (64) @(negedge clk);
+        repeat (SLOT - 2) @(negedge clk);
       end
     end
     $display("syndrome_lanes: %0d passed, %0d failed", passed, failed);
