@@ -29,7 +29,9 @@ set_case_analysis 0 [get_pins u_core.u_regfile.mbist_mode*/Q]
 
 # Board drivers and loads, in pF
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 8.0 [all_outputs]
+set_load 8.0 [get_ports {out_clk out_data[*] out_valid out_sof out_err}]
+# No board load is given for the 4 mA outputs, so they are held to the pad's own limit.
+set_load 0.66 [get_ports {spi_miso irq mbist_fail scan_out[*]}]
 
 # Read channel input, against the rx_clk pin
 set rx_inputs [get_ports {rx_data[*] rx_valid rx_sync}]

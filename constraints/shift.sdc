@@ -4,6 +4,9 @@
 # The tester drives one shift clock into all three clock pads together.
 create_clock -name scan_clk -period 40.0 [get_ports {core_clk rx_clk spi_sck}]
 
+# The core_clk pad forwards the shift clock to out_clk as in functional operation
+create_generated_clock -name out_clk -source [get_ports core_clk] -divide_by 1 [get_ports out_clk]
+
 set_clock_uncertainty -setup 0.33 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -23,22 +26,14 @@ set_case_analysis 1 [get_ports rst_n]
 
 # Board drivers and loads, in pF
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 8.0 [all_outputs]
+set_load 8.0 [get_ports {out_clk out_data[*] out_valid out_sof out_err}]
+# No board load is given for the 4 mA outputs, so they are held to the pad's own limit.
+set_load 0.66 [get_ports {spi_miso irq mbist_fail scan_out[*]}]
 
-# Scan chains, a quarter of the shift period each way
-set_input_delay -clock scan_clk -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock scan_clk -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
-
-# Functional ports keep their own budgets against the shift clock
-set_input_delay -clock scan_clk -max 7.0 [get_ports {rx_data[*] rx_valid rx_sync}]
-set_input_delay -clock scan_clk -min 1.0 [get_ports {rx_data[*] rx_valid rx_sync}]
-set_output_delay -clock scan_clk -max 5.0 [get_ports {out_clk out_data[*] out_valid out_sof out_err}]
-set_output_delay -clock scan_clk -min 0.0 [get_ports {out_clk out_data[*] out_valid out_sof out_err}]
-set_input_delay -clock scan_clk -max 20.0 [get_ports {spi_mosi spi_csn}]
-set_input_delay -clock scan_clk -min 0.0 [get_ports {spi_mosi spi_csn}]
-set_output_delay -clock scan_clk -max 20.0 [get_ports spi_miso]
-set_output_delay -clock scan_clk -min 0.0 [get_ports spi_miso]
-set_output_delay -clock scan_clk -max 5.0 [get_ports {irq mbist_fail}]
-set_output_delay -clock scan_clk -min 0.0 [get_ports {irq mbist_fail}]
+# Ports, a quarter of the shift period each way
+# The tester strobes every port against the shift clock, so all share the scan budget.
+set_input_delay -clock scan_clk -max 10.0 [all_inputs -no_clocks]
+set_input_delay -clock scan_clk -min 0.0 [all_inputs -no_clocks]
+set shift_outputs [get_ports {out_data[*] out_valid out_sof out_err spi_miso irq mbist_fail scan_out[*]}]
+set_output_delay -clock scan_clk -max 10.0 $shift_outputs
+set_output_delay -clock scan_clk -min 0.0 $shift_outputs
