@@ -42,11 +42,3 @@ known yet, and need ``LANES`` as a parameter of ``sumo_topaz``.
 The core outline (4,250 um by 2,700 um) was kept for placement. With scan
 flops and the repair buffers the placed design fills 56% of the core, above
 the 52% target, so the outline has to grow when the netlist is frozen.
-
-Lines from ``build/synth/synth.log``::
-
-    77444  7184461.004 cells
-    11491   166794.159   sg13g2_xnor2_1
-    11255   122100.997   sg13g2_a22oi_1
-    10232    74259.761   sg13g2_nand2_1
-     9851   482588.669   sg13g2_dfrbpq_1
