@@ -1,7 +1,7 @@
 // Decoder control
 
 module decode_ctrl #(
-  parameter int LANES = 4,
+  parameter int LANES = 2,
   parameter int N = (LANES == 2) ? 44000 : 24000,
   parameter int OUT_LEAD = 8
 ) (

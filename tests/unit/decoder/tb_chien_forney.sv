@@ -1,7 +1,7 @@
 // Chien search and Forney testbench
 
 module tb_chien_forney #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 );
 
   logic clk;

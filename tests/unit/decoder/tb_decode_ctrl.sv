@@ -1,7 +1,7 @@
 // Decoder testbench: one cluster through a buffer model
 
 module tb_decode_ctrl #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 );
 
   // Expected schedule, in the cycle a request is presented

@@ -1,7 +1,7 @@
 // Syndrome lanes and erasure flags testbench
 
 module tb_syndrome_lanes #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 );
 
   // Shortest slot for the lanes: request, three-cycle read, 31 words
