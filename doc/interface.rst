@@ -147,7 +147,7 @@ the byte rate must not exceed 66 MHz, which is what the core can take.
 * Input while both buffers are busy: a cluster whose ``rx_sync`` finds no free
   buffer is dropped whole, and its bytes are ignored up to the next
   ``rx_sync``. With clusters at the nominal rate this cannot happen, because a
-  buffer is free again 56,832 core cycles after its cluster ends.
+  buffer is free again 77,832 core cycles after its cluster ends.
 
 A cluster dropped at the input sets ``IRQ_STATUS.DROP`` and counts in
 ``DROPPED``. These are the clusters cut by an early ``rx_sync``, refused for
@@ -163,7 +163,7 @@ Each decoded cluster leaves as 32,832 words on 32,832 consecutive cycles of
 and ``out_sof`` high on the first word only. ``out_err`` is high on every
 word of an uncorrectable LDC codeword (108 words each). Between clusters
 ``out_valid``, ``out_sof``, ``out_err`` and ``out_data`` are low. The first
-word is launched by the ``core_clk`` edge 24,000 cycles after the reference
+word is launched by the ``core_clk`` edge 45,000 cycles after the reference
 edge defined in ``plan.rst``. Data has 5.0 ns maximum and 0.0 ns minimum
 output delay against ``out_clk``, into 8 pF, so you capture it on the rising
 edge of ``out_clk`` that follows its launch.

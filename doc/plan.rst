@@ -159,12 +159,16 @@ for each codeword.
      - rewrites the words that hold corrections of a correctable LDC
        codeword; writes the failure word of a BIS codeword
 
-``LANES`` is 4, so the slot is S = 66 cycles: ``kes`` needs 65 (1 + 32 + 32),
-which is more than the 62 cycles that 248 symbols take at four lanes. At
-LANES = 2 the slot would be 124 cycles, and at LANES = 8 it stays 66, since
-the solver sets it. The slot never depends on the errors, so the schedule is
-the same for every cluster. An RTL assertion checks that ``kes`` is idle at
-every slot boundary.
+``LANES`` is 2. The lanes then read one word every 4 cycles, and a
+codeword's 31 words take 4 + 30 x 4 + 4 = 128 cycles. The Chien search takes
+1 + 124 + 2 + 1 = 128 cycles to give its verdict, and ``kes`` needs 65
+(1 + 32 + 32), so the slot is S = 128 cycles. At LANES = 4 the lanes and the
+Chien search need 66 cycles, which sets S = 66, and at LANES = 8 the solver
+sets S = 65. ``LANES`` = 2 was chosen because it gives the fewest cells: the
+first synthesis counted 77,444 cells at LANES = 4 (see ``runs/``). The slot
+never depends on the errors, so the schedule is the same for every cluster.
+RTL assertions check that ``kes`` and the Chien search are idle at every slot
+boundary and that the lanes finish each codeword within its slot.
 
 Decode schedule
 ---------------
@@ -180,26 +184,29 @@ Every time below counts core cycles from the *reference edge*, the
      - Length
    * - BIS decode, 24 codewords through four stages
      - 16
-     - 27 slots, 1,782 cycles
+     - 27 slots, 3,456 cycles
    * - Run-erasure map, 31 words
-     - 1,808
+     - 3,482
      - 31 x 25 cycles and 5 to write the last word, 780 cycles
    * - LDC decode, 304 codewords through four stages
-     - 2,592
-     - 307 slots, 20,262 cycles
-   * - Decode ends
-     - 22,854
+     - 4,266
+     - 307 slots, 39,296 cycles
+   * - Decode ends, counters updated
+     - 43,562
      -
    * - First output word
-     - N = 24,000
+     - N = 45,000
      - 32,832 cycles
 
 ``decode_ctrl`` launches the first output word on the N-th core edge after
-the reference edge, N = 24,000, whatever the cluster holds. The last
-write-back is presented at cycle 22,851, and the counters are updated at
-22,854. The margin of 1,146 cycles between the end of decoding and N allows
-for pipeline registers that later timing fixes may add. ``out_port``
-starts its reads OUT_LEAD = 8 cycles ahead of the first word.
+the reference edge, N = 45,000, whatever the cluster holds. The last
+write-back window ends at cycle 43,497. Each cycle added to the slot moves
+the end of decoding by 334 cycles (27 + 307 slots), so the margin of 1,438
+cycles between the end of decoding and N leaves room for four more pipeline
+registers in the lanes or the Chien search. ``out_port`` starts its reads
+OUT_LEAD = 8 cycles ahead of the first word. At LANES = 4 the same schedule
+gives N = 24,000, with the map at 1,808, the LDC decode at 2,592 and the end
+of decoding at 22,854.
 
 Latency reference
    In simulation the reference edge is the third ``core_clk`` rising edge
@@ -213,7 +220,7 @@ Latency reference
    first step takes longer: at 32 MHz the count is 5 or 6 in simulation.
 
 Latency figure
-   ``latency_cycles`` = N + 6 = 24,006 core cycles. This bounds, for every
+   ``latency_cycles`` = N + 6 = 45,006 core cycles. This bounds, for every
    cluster and every phase of ``rx_clk`` at 66 MHz, the number of core edges from the
    ``rx_clk`` edge that takes the last byte at the pad to the core edge that
    launches the first output word. The requirement is 48,000 or less.
@@ -223,8 +230,8 @@ Throughput
    cycles), and its output takes 32,832 core cycles. With back-to-back input
    at 66 MHz, output starts repeat every 1.1648 ms, which is
    65,664 / 1.1648 ms = 56.37 MB/s of user data. Decode plus output end
-   56,832 cycles after the reference edge, so a buffer is free long before
-   the cluster after next begins.
+   77,832 cycles after the reference edge, so a buffer is free 27,000 cycles
+   before the cluster after next begins.
 
 Memories
 --------
@@ -273,19 +280,19 @@ Small macro
 Access schedule
    The byte writer stores each input byte with a byte mask, one byte a cycle.
    While a buffer decodes, the lanes read LDC words of codeword c+3 on even
-   cycles of the slot (word i at cycle 2i) and the map word i of the small
-   macro in the same cycle. ``writeback`` reads word i of codeword c at cycle
+   cycles of the slot (word i at cycle 8i/LANES, which is 4i at LANES = 2)
+   and the map word i of the small macro in the same cycle. ``writeback`` reads word i of codeword c at cycle
    2i-1 and writes it back at cycle 2i+3 (D = 4 cycles after its read), only
    when the word holds a correction and the codeword is correctable. Word i
    of codeword c is in bank (c+i) mod 5, and the write in a cycle is to word
    i-2 when the read is to word i, so a read and a write in one cycle never
    meet in a bank (D/2 = 2 is not a multiple of 5). The lanes use even cycles
    and ``writeback`` odd ones. The LDC verdict bit is written to the small
-   macro at slot cycle -1, an odd cycle. The decoder merges its requests into one per bank, and an
-   assertion there checks that the lanes and ``writeback`` never address one
+   macro at slot cycle -1, an odd cycle. The decoder merges its requests
+   into one per bank, and an assertion there checks that the lanes and ``writeback`` never address one
    bank in the same cycle. ``cluster_buffer`` checks that the banks get at
-   most one write a cycle and that no functional access meets a BIST one. While a buffer is output, ``out_port`` reads one LDC
-   word every 4 cycles and a verdict word before each group of 64 codewords.
+   most one write a cycle and that no functional access meets a BIST one.
+   While a buffer is output, ``out_port`` reads one LDC word every 4 cycles and a verdict word before each group of 64 codewords.
 
 Macro timing
    The 2048x64 read takes 9.0 to 9.2 ns from clock to ``A_DOUT`` at the slow

@@ -1,20 +1,20 @@
 # Decode schedule and latency
 
-LANES = 4
-SLOT = 66
+LANES = 2
+SLOT = 128
 KES_CYCLES = 1 + 32 + 32
 
 BIS_START = 16
 BIS_SLOTS = 24 + 3
-MAP_START = 1808
+MAP_START = 3482
 MAP_WORDS = 31
 MAP_WORD_CYCLES = 25
-LDC_START = 2592
+LDC_START = 4266
 LDC_SLOTS = 304 + 3
-DECODE_END = 22854
+DECODE_END = 43562
 
 # Output start after the reference edge, fixed for every cluster
-N = 24000
+N = 45000
 OUTPUT_WORDS = 32832
 
 # Worst-case core edges from the rx_clk edge that takes the last byte to the reference edge

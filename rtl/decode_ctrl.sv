@@ -2,7 +2,7 @@
 
 module decode_ctrl #(
   parameter int LANES = 2,
-  parameter int N = (LANES == 2) ? 44000 : 24000,
+  parameter int N = (LANES == 2) ? 45000 : 24000,
   parameter int OUT_LEAD = 8
 ) (
   input  logic        clk,

@@ -17,12 +17,12 @@ module tb_sumo_topaz;
   localparam int MAX_CLUSTERS = 32;
 
   // Decode schedule in core cycles from the reference edge
-  localparam int LATENCY = 24000;
+  localparam int LATENCY = 45000;
   localparam int CROSSING = 6;
-  localparam int LDC_START = 2592;
-  localparam int LDC_END = 22854;
-  localparam int PAD_EDGES_MIN = 24004;
-  localparam int PAD_EDGES_MAX = 24005;
+  localparam int LDC_START = 4266;
+  localparam int LDC_END = 43562;
+  localparam int PAD_EDGES_MIN = 45004;
+  localparam int PAD_EDGES_MAX = 45005;
 
   // Register write effect and output stop, in core cycles
   localparam int WRITE_EFFECT = 6;

@@ -151,8 +151,8 @@ class ScheduleTest(unittest.TestCase):
         self.assertLess(schedule.DECODE_END, schedule.N)
 
     def test_latency(self):
-        self.assertEqual(schedule.N, 24000)
-        self.assertEqual(schedule.LATENCY_CYCLES, 24006)
+        self.assertEqual(schedule.N, 45000)
+        self.assertEqual(schedule.LATENCY_CYCLES, 45006)
         self.assertLessEqual(schedule.LATENCY_CYCLES, schedule.LATENCY_LIMIT)
         self.assertEqual(schedule.OUTPUT_WORDS, OUTPUT_WORDS)
 

@@ -6,7 +6,7 @@ module tb_decode_ctrl #(
 
   // Expected schedule, in the cycle a request is presented
   localparam int SLOT = (4 + 248 / LANES > 65) ? 4 + 248 / LANES : 65;
-  localparam int N = (LANES == 2) ? 44000 : 24000;
+  localparam int N = (LANES == 2) ? 45000 : 24000;
   localparam int OUT_LEAD = 8;
   localparam int BIS_FIRST = 16;
   localparam int MAP_FIRST = BIS_FIRST + 27 * SLOT + 10;
