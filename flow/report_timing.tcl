@@ -26,5 +26,8 @@ foreach clock [all_clocks] {
 }
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3
 
+# Worst hold paths, before the clock tree
+report_checks -path_delay min -group_path_count 5 -format end
+
 # Design rules
 report_check_types -max_slew -max_capacitance -max_fanout -violators
