@@ -23,4 +23,4 @@ foreach {control value} {
 } {
     lappend options -display_option [list $control $value]
 }
-save_image -resolution 5 {*}$options $::env(PICTURE)
+save_image -resolution 7 {*}$options $::env(PICTURE)

@@ -33,11 +33,36 @@ The flat netlist keeps module names on registers only. Counted by those,
 ``u_decode`` holds 5,094 flops, ``u_mbist`` 2,056 and each ``u_buffer``
 990.
 
-Only ``LANES`` = 4 was tried. ``LANES`` is a parameter of
-``syndrome_lanes``, ``chien_forney`` and ``decode_ctrl`` alone, and
-neither ``sumo_topaz`` nor ``topaz_core`` passes it down, so synthesis
-cannot set it from the top. The counts at 2 and 8 are therefore not
-known yet, and need ``LANES`` as a parameter of ``sumo_topaz``.
+``LANES`` is a parameter of ``syndrome_lanes``, ``chien_forney`` and
+``decode_ctrl`` alone, and neither ``sumo_topaz`` nor ``topaz_core`` passes
+it down, so synthesis cannot set it from the top. The trials at 2, 4 and 8
+were synthesized from a scratch copy of the later RTL with the default
+changed in all three modules. The RTL itself now defaults to 2 in
+``decode_ctrl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Flops
+     - Area (um2, with pads and macros)
+   * - 2
+     - 69,553
+     - 9,800
+     - 7,105,121
+   * - 4
+     - 77,842
+     - 9,851
+     - 7,188,047
+   * - 8
+     - 91,119
+     - 9,947
+     - 7,338,264
+
+``LANES`` = 2 comes nearest 31,000, and even there the logic is more than
+twice the planned size. The difference has to come out of the RTL, since
+``LANES`` moves the count by less than a fifth.
 
 The core outline (4,250 um by 2,700 um) was kept for placement. With scan
 flops and the repair buffers the placed design fills 56% of the core, above
