@@ -60,9 +60,8 @@ changed in all three modules. The RTL itself now defaults to 2 in
      - 9,947
      - 7,338,264
 
-``LANES`` = 2 comes nearest 31,000, and even there the logic is more than
-twice the planned size. The difference has to come out of the RTL, since
-``LANES`` moves the count by less than a fifth.
+``LANES`` = 2 comes nearest 31,000, and even there the count is 2.2 times
+the planned size, so the difference has to come out of the RTL.
 
 The core outline (4,250 um by 2,700 um) was kept for placement. With scan
 flops and the repair buffers the placed design fills 56% of the core, above
