@@ -26,8 +26,9 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Outline, in um
-# The core holds a row of five 2048x64 macros with 40 um gaps and at least
-# 60 um to each side, and is sized to 52% utilization at RTL freeze.
+# The core width holds a row of five 2048x64 macros with 40 um gaps and at
+# least 60 um to each side. Both sizes are set again from 52% utilization
+# once the netlist is frozen.
 CORE_WIDTH = 4250
 CORE_HEIGHT = 2700
 PAD_RING = 360
