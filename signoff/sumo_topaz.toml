@@ -55,3 +55,83 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Ports the specification's limits leave open. The 4 mA outputs drive a board
+# load of at most 0.66 pF, the pad's own limit; irq and mbist_fail are
+# registered on core_clk and get the output port's budget.
+[[timing.port]]
+name = "rx_*"
+modes = ["mbist"]
+input_ns = [1.0, 7.0]
+
+[[timing.port]]
+name = "out_clk"
+modes = ["mbist"]
+load_ff = 8000
+
+[[timing.port]]
+name = "out_data*"
+modes = ["mbist"]
+output_ns = [0.0, 5.0]
+load_ff = 8000
+
+[[timing.port]]
+name = "out_valid"
+modes = ["mbist"]
+output_ns = [0.0, 5.0]
+load_ff = 8000
+
+[[timing.port]]
+name = "out_sof"
+modes = ["mbist"]
+output_ns = [0.0, 5.0]
+load_ff = 8000
+
+[[timing.port]]
+name = "out_err"
+modes = ["mbist"]
+output_ns = [0.0, 5.0]
+load_ff = 8000
+
+[[timing.port]]
+name = "irq"
+modes = ["func", "mbist"]
+output_ns = [0.0, 5.0]
+load_ff = 660
+
+[[timing.port]]
+name = "mbist_fail"
+modes = ["func", "mbist"]
+output_ns = [0.0, 5.0]
+load_ff = 660
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 5.0]
+load_ff = 660
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["func", "mbist"]
+load_ff = 660
+
+# Scan shift at 25 MHz: 10 ns each way on every port
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 8000
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+load_ff = 660
+
+# Board drivers
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist", "shift"]
+driver = "sg13g2_buf_4"
