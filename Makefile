@@ -1,6 +1,18 @@
 # Sumo-Topaz build
 
-.PHONY: all
+.PHONY: all ci bench-signoff mutants
 all: place
 
 include tools/flow.mk
+include tools/sim.mk
+
+# Testbench runs through the sign-off command's function checks
+bench-signoff:
+	cd $(REPO) && signoff run signoff/sumo_topaz.toml --only lock,design,bench --out build/signoff/bench
+
+# Mutants of the RTL against the testbench
+mutants:
+	cd $(REPO) && signoff run signoff/sumo_topaz.toml --only mutants --out build/signoff/mutants
+
+# Everything that CI runs
+ci: unit bench-signoff ci-flow

@@ -127,7 +127,10 @@ Every signal port passes through a pad of the SG13G2 I/O library. Inputs use
      - the last MBIST run found a failure (``MBIST_STATUS.FAIL``)
 
 The supplies are five core VDD and five VSS pads, and three IOVDD and three
-IOVSS pads. ``test_mode`` and ``scan_en`` must be low in normal operation.
+IOVSS pads. The 4 mA outputs (``spi_miso``, ``irq``, ``scan_out``,
+``mbist_fail``) drive at most 0.66 pF on the board, which is the pad's own
+limit. ``irq`` and ``mbist_fail`` are registered on ``core_clk`` and are timed
+with 0 to 5 ns of output delay against it. ``test_mode`` and ``scan_en`` must be low in normal operation.
 
 Input port
 ~~~~~~~~~~
