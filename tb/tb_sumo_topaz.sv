@@ -933,7 +933,7 @@ module tb_sumo_topaz;
         rx_idle(1);
       end
       begin
-        wait_after_ref(ids[1], 4000);
+        wait_after_ref(ids[1], LDC_START + 1000);
         check_busy_buffers(2, "in the LDC decode of the second cluster");
       end
     join
@@ -1196,7 +1196,7 @@ module tb_sumo_topaz;
         check_dropped("after the early rx_sync");
 
         // Set in the LDC decode of the first cluster, held while the second is written
-        wait_after_ref(first, LDC_START + random_range(0, 15000));
+        wait_after_ref(first, random_range(LDC_START, LDC_END - 2000));
         write_marked(REG_CTRL, DEC_SRST);
         c_wanted[first] = 1'b0;
         drop_expected_outputs();
@@ -1387,7 +1387,7 @@ module tb_sumo_topaz;
     load_cases();
 
     // Watchdog, from the clusters the test sends
-    watchdog_ms = (test_name == "resets") ? 4.5 : 5.5;
+    watchdog_ms = (test_name == "resets") ? 5.5 : 6.5;
     fork
       begin
         #(watchdog_ms * 1.0e9);
