@@ -50,7 +50,25 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "tb_sumo_topaz",
+    "files": [
+      "tb/tb_sumo_topaz.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 34,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +cases=maxerase_0,maxerase_1,maxerase_2 +phase_ps=2626",
+      "+test=resets +reset=pin +cases=bis_all_fail,clean +phase_ps=3838 +seed=2",
+      "+test=resets +reset=rx +cases=erasure,errors_only +phase_ps=6060 +seed=3",
+      "+test=resets +reset=dec +cases=clean,ldc_fail +phase_ps=8282 +seed=4",
+      "+test=mbist +cases=bis_fail,random +phase_ps=10504 +seed=5"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/decoder.py",
   "macros": [
