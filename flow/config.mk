@@ -10,7 +10,8 @@ export PLATFORM = ihp-sg13g2
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/synth/sumo_topaz.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE = $(REPO_DIR)/constraints/func.sdc
+export SDC_FILE = $(REPO_DIR)/constraints/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
 
 # Macros
 SRAM_NAMES = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -52,7 +53,28 @@ export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+
+# Clock tree
+# The tree is bounded in skew, so that the macro branch keeps its lead and
+# the port registers stay near the mean. Cluster size 8 keeps the leaves
+# within the Liberty fanout limit.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -apply_ndr none -clone_clock_gates
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_branches.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CORE_TREE_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
+export OUTPUT_DELAY_CELLS = sg13g2_dlygate4sd3_1
+export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/spare_cells.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+
+# Finishing
+# Decap goes in before detailed routing; fillers after it are plain fill
+# cells, because IHP decap cells placed after routing break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL = 1

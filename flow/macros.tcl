@@ -13,7 +13,7 @@ set bank_gap 40.0
 set least_side_margin 60.0
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set small_west_offset 320.0
-set small_channel 80.0
+set small_channel 200.0
 
 # Find each macro by its master and by the buffer and bank in its name, as
 # u_bank2 or as a generate block g_bank[2] holding u_bank

@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import numpy
+
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 BANK = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 SMALL = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -32,6 +34,13 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = {"Metal1", "Metal4", "Metal5", "TopMetal1", "TopMetal2"}
 SCAN_CHAINS = 4
 PLAIN_FLOPS = re.compile(r"^sg13g2_dfrbp")
+LOCKUP = "sg13g2_dllrq_1"
+OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "p2c", "L_HI", "L_LO", "GCLK"}
+FIRST_STAGE = re.compile(r"(sync|reset)[^.]*\.meta(\\?\[\d+\\?\])?(\$|$)")
+SPARE_REACH = 250.0
+DECAP_SHARE = 3.0
+SAMPLE_STEP = 20.0
+NOT_LOGIC = ("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad", "sg13g2_fill_", "sg13g2_decap_")
 
 failures = []
 
@@ -54,6 +63,16 @@ def read_sizes():
                 elif master and len(words) >= 4 and words[0] == "SIZE":
                     sizes[master] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def nearest_distance(points, centers):
+    """Manhattan distance from each point to its nearest center"""
+    best = numpy.full(len(points), numpy.inf)
+    for start in range(0, len(points), 4096):
+        chunk = points[start:start + 4096]
+        spread = numpy.abs(chunk[:, None, :] - centers[None, :, :]).sum(axis=2)
+        best[start:start + 4096] = spread.min(axis=1)
+    return best
 
 
 def read_settings(path):
@@ -138,6 +157,9 @@ def main():
             max(row[0] + row[2] * row[4] for row in rows) / dbu,
             max(row[1] + row[3] * row[5] for row in rows) / dbu + sizes["sg13g2_inv_1"][1])
 
+    def area_of(master):
+        return sizes[master][0] * sizes[master][1]
+
     def box(name):
         x, y, orient = components[name]["place"]
         width, height = sizes[components[name]["master"]]
@@ -149,7 +171,7 @@ def main():
     print("Utilization")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     inside = [name for name, part in components.items()
-              if part["place"] and not part["master"].startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad"))]
+              if part["place"] and not part["master"].startswith(NOT_LOGIC[:4] + ("sg13g2_fill_",))]
     area = sum(sizes[components[name]["master"]][0] * sizes[components[name]["master"]][1] for name in inside)
     utilization = 100.0 * area / core_area
     print(f"  core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, die {die[2]:.1f} x {die[3]:.1f} um")
@@ -216,7 +238,7 @@ def main():
     row_heights = {row[1] for row in rows}
     cells = [name for name, part in components.items()
              if part["place"] and part["master"].startswith("sg13g2_")
-             and not part["master"].startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner"))]
+             and not part["master"].startswith(NOT_LOGIC[:3] + ("sg13g2_fill_",))]
     if all(components[name]["place"][1] in row_heights for name in cells):
         intruders = []
         for name in cells:
@@ -264,33 +286,102 @@ def main():
     for (instance, pin), net in net_of.items():
         pins_of.setdefault(net, []).append((instance, pin))
     chain_inputs = [net_of.get((f"pad_scan_in{chain}", "p2c")) for chain in range(SCAN_CHAINS)]
-    if not any(instance in components and components[instance]["master"].startswith("sg13g2_sdf") and pin == "SCD"
-               for net in chain_inputs for instance, pin in pins_of.get(net, [])):
+    chain_outputs = [net_of.get((f"pad_scan_out{chain}", "c2p")) for chain in range(SCAN_CHAINS)]
+    tied = [net for net in chain_outputs if any(pin == "L_LO" for _, pin in pins_of.get(net, []))]
+    if tied:
         print("  note  the scan chains are not stitched yet, so the chain check is skipped")
     else:
+        drivers = {}
+        for (instance, pin), net in net_of.items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = (instance, pin)
+
+        def previous(net):
+            """Element that drives a scan net, through buffers and inverters, with the inversions met"""
+            inversions = 0
+            while net in drivers:
+                instance, pin = drivers[net]
+                master = components.get(instance, {}).get("master", "")
+                if master.startswith(("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv")):
+                    inversions += master.startswith("sg13g2_inv")
+                    net = net_of.get((instance, "A"))
+                    continue
+                return instance, inversions
+            return None, inversions
+
         lengths = []
+        lockups = 0
         for chain in range(SCAN_CHAINS):
-            net = chain_inputs[chain]
+            element, inversions = previous(net_of.get((f"pad_scan_out{chain}", "c2p")))
+            last = element
             length = 0
             seen = set()
-            while net is not None:
-                loads = pins_of.get(net, [])
-                flops = [instance for instance, pin in loads if pin == "SCD" and instance not in seen]
-                buffers = [instance for instance, pin in loads
-                           if pin == "A" and components.get(instance, {}).get("master", "").startswith("sg13g2_buf")]
-                if len(flops) == 1:
-                    seen.add(flops[0])
+            while element is not None and element not in seen and not element.startswith("pad_"):
+                seen.add(element)
+                master = components[element]["master"]
+                if master.startswith("sg13g2_sdf"):
                     length += 1
-                    net = net_of.get((flops[0], "Q"))
-                elif not flops and len(buffers) == 1:
-                    net = net_of.get((buffers[0], "X"))
+                    element, flipped = previous(net_of.get((element, "SCD")))
+                elif master == LOCKUP:
+                    lockups += 1
+                    element, flipped = previous(net_of.get((element, "D")))
                 else:
                     break
-            check(any(instance == f"pad_scan_out{chain}" for instance, _ in pins_of.get(net, [])),
-                  f"chain {chain} runs from scan_in{chain} to scan_out{chain}")
+                inversions += flipped
+            check(element == f"pad_scan_in{chain}", f"chain {chain} runs from scan_in{chain} to scan_out{chain}")
+            check(inversions % 2 == 0, f"chain {chain} passes {inversions} inverters, an even count")
+            check(last is not None and not FIRST_STAGE.search(last),
+                  f"chain {chain} ends on {last}, no synchronizer's first stage")
             lengths.append(length)
-        check(sum(lengths) == len(scan), f"chains hold {sum(lengths)} of {len(scan)} scan flops")
+        check(sum(lengths) == len(scan), f"chains hold {sum(lengths)} of {len(scan)} scan flops, with {lockups} lockup latches")
         check(max(lengths) - min(lengths) <= 1, f"chains balanced ({', '.join(map(str, lengths))})")
+
+    # Spare cells
+    print("Spare cells")
+    groups = {}
+    for name, part in components.items():
+        match = re.match(r"^spare_(\d+)_", name)
+        if match and part["place"]:
+            groups.setdefault(int(match.group(1)), []).append(box(name))
+    if not groups:
+        print("  note  no spare cells are placed yet, so the distance check is skipped")
+    else:
+        centers = numpy.array([((sum(item[0] + item[2] for item in members) / 2 / len(members)),
+                                (sum(item[1] + item[3] for item in members) / 2 / len(members)))
+                               for members in groups.values()])
+        logic = [name for name, part in components.items()
+                 if part["place"] and part["master"].startswith("sg13g2_")
+                 and not part["master"].startswith(NOT_LOGIC) and not name.startswith("spare_")]
+        points = numpy.array([((item[0] + item[2]) / 2, (item[1] + item[3]) / 2) for item in map(box, logic)])
+        distances = nearest_distance(points, centers)
+        worst = int(distances.argmax())
+        check(distances[worst] <= SPARE_REACH,
+              f"every cell within {SPARE_REACH:.0f} um of a spare group by Manhattan distance "
+              f"({len(groups)} groups; largest {distances[worst]:.1f} um, at {logic[worst]})")
+        hard = [area for is_soft, area in design["blockages"] if not is_soft]
+        free = []
+        for left, bottom, right, top in row_boxes:
+            middle = (bottom + top) / 2
+            for x in numpy.arange(left + SAMPLE_STEP / 2, right, SAMPLE_STEP):
+                if not any(area[0] / dbu <= x <= area[2] / dbu and area[1] / dbu <= middle <= area[3] / dbu for area in hard):
+                    free.append((x, middle))
+        distances = nearest_distance(numpy.array(free), centers)
+        worst = int(distances.argmax())
+        check(distances[worst] <= SPARE_REACH,
+              f"every free row place within {SPARE_REACH:.0f} um of a spare group "
+              f"(largest {distances[worst]:.1f} um, at {free[worst][0]:.0f}, {free[worst][1]:.0f})")
+
+    # Decap share
+    print("Decap")
+    decap = sum(area_of(part["master"]) for part in components.values() if part["master"].startswith("sg13g2_decap_"))
+    standard = sum(area_of(part["master"]) for part in components.values()
+                   if part["master"].startswith("sg13g2_") and not part["master"].startswith(NOT_LOGIC))
+    if not decap:
+        print("  note  no decap cells are placed yet, so the share check is skipped")
+    else:
+        check(100.0 * decap / standard >= DECAP_SHARE,
+              f"decap {decap:.0f} um2 is {100.0 * decap / standard:.2f}% of {standard:.0f} um2 of standard cells, "
+              f"at least {DECAP_SHARE:.0f}%")
 
     # Routing layers
     print("Routing layers")

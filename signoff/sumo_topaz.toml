@@ -5,6 +5,7 @@ design = "design.json"
 [files]
 synth = "build/synth/sumo_topaz.v"
 def = "build/flow/results/final.def"
+odb = "build/flow/results/final.odb"
 gds = "build/flow/results/final.gds"
 
 # Modes

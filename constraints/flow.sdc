@@ -1,0 +1,19 @@
+# Layout constraints
+
+source [file join [file dirname [info script]] func.sdc]
+
+# Scan paths
+# Layout times the shift paths with the functional ones, so that hold repair covers every chain hop; sign-off holds these ports by case analysis in each mode.
+unset_case_analysis [get_ports test_mode]
+# Leave scan_en free for the same reason.
+unset_case_analysis [get_ports scan_en]
+# The scan inputs feed the chain heads once scan_en is free.
+unset_case_analysis [get_ports {scan_in[*]}]
+
+# Memory test paths
+# Layout also repairs the paths to and from the BIST ports, which sign-off times in mbist mode.
+unset_case_analysis [get_pins u_core.u_regfile.mbist_mode*/Q]
+
+# Scan inputs get a quarter of the core period, as they get a quarter of the shift period
+set_input_delay -clock core_clk -max 2.8 [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*] scan_en test_mode}]
