@@ -44,11 +44,15 @@ endef
 RTL_FILES = $(shell test -f $(REPO)/$(RTL_FILE_LIST) && grep -v '^\s*\(#\|//\|$$\)' $(REPO)/$(RTL_FILE_LIST))
 
 $(eval $(call content-stamp,rtl,$(RTL_FILE_LIST) $(RTL_FILES) tools/synth.tcl constraints/func.sdc,LANES=$(LANES)))
-$(eval $(call content-stamp,settings,flow/config.mk tools/flow.mk constraints/func.sdc))
+$(eval $(call content-stamp,settings,flow/config.mk tools/flow.mk constraints/func.sdc constraints/flow.sdc))
 $(eval $(call content-stamp,floorplan,flow/pad_ring.tcl flow/tracks.tcl flow/routing_layers.tcl flow/scan_flops.tcl))
 $(eval $(call content-stamp,macros,flow/macros.tcl))
 $(eval $(call content-stamp,rows,flow/rows.tcl))
 $(eval $(call content-stamp,power_grid,flow/power_grid.tcl))
+$(eval $(call content-stamp,scan,flow/scan_chains.tcl))
+$(eval $(call content-stamp,clock_tree,flow/clock_prepare.tcl flow/clock_branches.tcl))
+$(eval $(call content-stamp,global_route,flow/spare_cells.tcl flow/routing_layers.tcl))
+$(eval $(call content-stamp,detail_route,flow/decap.tcl))
 
 .PHONY: FORCE
 FORCE:
@@ -73,7 +77,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.done ;
 $(RESULTS)/1_synth.odb: $(NETLIST) $(STAMPS)/settings.md5
 	@mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp $(REPO)/constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	echo "source $(REPO)/constraints/flow.sdc" > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.md5
@@ -88,7 +92,7 @@ $(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb $(STAMP
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(STAMPS)/power_grid.md5
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/scan.md5
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb
@@ -96,6 +100,38 @@ $(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb
 	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock tree, routing and finishing
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/clock_tree.md5
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/global_route.md5
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/detail_route.md5
+	$(ORFS) do-5_2_route
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# Seal ring at the die edge, from the kit's generator
+SEAL_RING := $(FLOW_BUILD)/sealring.gds
+KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+# The generator's width runs along y and its height along x, so the die's
+# height is passed as width
+$(SEAL_RING): $(RESULTS)/6_final.def
+	set -- $$(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { print $$7 / unit, $$8 / unit; exit }' $<); \
+	cd $(FLOW_BUILD) && env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz \
+		-r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
+		-rd width=$$2 -rd height=$$1 -rd output=$@ > $(FLOW_BUILD)/sealring.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/sealring.log; exit 1)
+
+# Final GDS with the cells, macros, pads, fill and seal ring
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(SEAL_RING)
+	$(ORFS) SEAL_GDS=$(SEAL_RING) do-gds
 
 # Placed views: DEF for sign-off, timing and a picture
 $(GP_DEF): $(RESULTS)/3_3_place_gp.odb
@@ -116,6 +152,54 @@ $(PLACED_PNG): $(PLACED_DEF)
 	cd $(REPO) && env QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ \
 		$(VIEWER) -exit -no_init -no_splash flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 		|| (tail -20 $(FLOW_BUILD)/picture.log; exit 1)
+
+# Final layout for sign-off, copied so that a later run leaves it alone
+FINAL_DEF := $(FLOW_BUILD)/results/final.def
+FINAL_GDS := $(FLOW_BUILD)/results/final.gds
+$(FINAL_DEF): $(RESULTS)/6_final.def
+	cp $< $@
+
+$(FINAL_GDS): $(RESULTS)/6_final.gds
+	cp $< $@
+
+# The sign-off session reads a database of OpenROAD's own, since it cannot
+# read the layout tool's, and the DEF alone lacks the pads' LEF
+FINAL_DB := $(FLOW_BUILD)/results/final.odb
+$(FINAL_DB): $(FINAL_DEF)
+	cd $(REPO) && env DEF=$< DATABASE=$@ $(VIEWER) -exit -no_init -no_splash flow/signoff_database.tcl \
+		> $(FLOW_BUILD)/signoff_database.log 2>&1 || (tail -20 $(FLOW_BUILD)/signoff_database.log; exit 1)
+
+# Clock insertion delay, skew and the macro branch's lead, one corner a session
+FINAL_ODB_FLOW := $(RESULTS)/6_final.odb
+$(FLOW_BUILD)/clock_%.rpt: $(RESULTS)/6_final.def
+	cd $(REPO) && env CORNER=$* DATABASE=$(FINAL_ODB_FLOW) SPEF=$(RESULTS)/6_final.spef \
+		$(PNR_RUN) scripts/clock_report.tcl > $@.log 2>&1; status=$$?; mv $@.log $@; \
+		grep -E "^(clock|core_clk|rx_clk|spi_sck|macros) |lead|FAIL|Clock check" $@; test $$status -eq 0
+
+# Floorplan, scan, spare, decap and layer checks on the final DEF
+$(FLOW_BUILD)/check_layout.log: $(FINAL_DEF)
+	cd $(REPO) && python3 scripts/check_floorplan.py $< > $@.new; status=$$?; mv $@.new $@; \
+		grep -E "FAIL|Floorplan check|largest|decap " $@; test $$status -eq 0
+
+# Final layout picture
+ROUTED_PNG := $(REPO)/runs/sumo_topaz_final.png
+$(ROUTED_PNG): $(FINAL_DEF)
+	cd $(REPO) && env QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ PICTURE_LAYERS="Metal2 Metal3 Metal4 Metal5" \
+		$(VIEWER) -exit -no_init -no_splash flow/picture.tcl > $(FLOW_BUILD)/picture_final.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/picture_final.log; exit 1)
+
+.PHONY: clock-report check-layout signoff-layout
+clock-report: $(FLOW_BUILD)/clock_slow.rpt $(FLOW_BUILD)/clock_fast.rpt
+check-layout: $(FLOW_BUILD)/check_layout.log
+
+# Everything from a clean checkout to the GDS and the views that sign-off reads
+signoff-layout: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_DB) clock-report check-layout $(ROUTED_PNG)
+
+.PHONY: cts global-route route gds
+cts: $(RESULTS)/4_cts.odb
+global-route: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+gds: $(RESULTS)/6_final.gds
 
 .PHONY: synth floorplan place place-gp place-views
 synth: $(SYNTH_DIR)/synth.done
@@ -139,6 +223,9 @@ check-design: $(RESULTS)/3_3_place_gp.odb
 # scan enable pad is read as a buffer in every copy to bring the constant to
 # the scan flops.
 SCAN_ENABLE_PAD_AS_BUFFER = s/sg13g2_IOPadIn(\s+pad_scan_en\s*\(.*?\);)/my $$b = $$1; $$b =~ s{\.p2c\(}{.X(}; $$b =~ s{\.pad\(}{.A(}; "sg13g2_buf_1$$b"/se
+# The RTL ties scan_out low and the layout drives it from the chain ends, so
+# every copy ties the scan output pads' core inputs low again.
+SCAN_OUTPUT_PADS_TIED = s/(sg13g2_IOPadOut4mA\s+pad_scan_out\d\s*\((?:(?!\);).)*?\.c2p\()[^()]*\)/$$1 . "1\x27b0)"/sge
 
 .PHONY: equivalence
 equivalence: $(RESULTS)/3_3_place_gp.odb $(NETLIST)
@@ -151,7 +238,7 @@ equivalence: $(RESULTS)/3_3_place_gp.odb $(NETLIST)
 		|| (tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1)
 	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 	for file in $(EQUIVALENCE_DIR)/in/ref.v $(EQUIVALENCE_DIR)/in/net.v $(EQUIVALENCE_DIR)/in/stages/*.v; do \
-		perl -0pi -e '$(SCAN_ENABLE_PAD_AS_BUFFER)' $$file; done
+		perl -0pi -e '$(SCAN_ENABLE_PAD_AS_BUFFER); $(SCAN_OUTPUT_PADS_TIED)' $$file; done
 	sed -e 's|@KIT@|$(KIT)|g' $(REPO)/tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
 	@echo "Proving the globally placed netlist equal to the RTL"
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
