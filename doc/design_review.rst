@@ -9,7 +9,7 @@ port, and the spare-cell grid. A second review of the plan added C1 to C3.
 Each finding below was fixed in the specification before the RTL was
 written, unless its row says otherwise. The last column names the test or
 run that shows the fix. Bench runs are named by their plusargs (see
-``tb/README.rst``).
+``tb/README.rst``), and cases by their names in ``tests/cases``.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,8 @@ run that shows the fix. Bench runs are named by their plusargs (see
      - ``chien_forney`` holds up to 32 corrections and gives the verdict at
        the end of its slot. ``writeback`` rewrites words in the next slot,
        only for a correctable codeword. BIS roots count in positions 0 to 61.
-     - bench run ``test=uncorrectable``; assertion in ``writeback`` that no
+     - bench runs ``+test=resets +reset=dec`` (case ``ldc_fail``) and
+       ``+test=mbist`` (case ``bis_fail``); assertion in ``writeback`` that no
        word of an uncorrectable codeword is written
    * - R2
      - With 32 erasures and no errors every iteration is an erasure step, so
@@ -40,7 +41,8 @@ run that shows the fix. Bench runs are named by their plusargs (see
      - serious
      - The evaluator is S(x) Lambda(x) mod x^32, formed from the final
        locator, and the Forney value is X Omega(1/X) / Lambda'(1/X).
-     - ``kes`` unit test; model tests; bench run ``test=erasures``
+     - ``kes`` unit test; model tests; bench run ``+test=resets +reset=rx``
+       (case ``erasure``)
    * - R3
      - At ``LANES`` = 8 a slot of 248/8 = 31 cycles is shorter than the
        solver's 32 iterations, so the 32nd erasure is never multiplied in
@@ -49,7 +51,8 @@ run that shows the fix. Bench runs are named by their plusargs (see
      - The slot is the larger of 248/``LANES`` and the solver's cycles with
        the evaluator: 66 cycles at ``LANES`` = 4.
      - assertion in ``decode_ctrl`` that ``kes`` is idle at every slot
-       boundary; bench run ``test=erasures``
+       boundary; the 32-erasure codewords of every bench run with a
+       ``maxerase`` or ``erasure`` case
    * - R4
      - The last byte's phase against ``core_clk`` moves by 0.36 cycle from
        cluster to cluster, so a latency counted from an ``rx_clk`` edge is N
@@ -69,8 +72,8 @@ run that shows the fix. Bench runs are named by their plusargs (see
      - The SPI frame logic is cleared while ``rst_n`` is low or ``spi_csn``
        is high, with no synchronizer. A frame cut by ``rst_n`` has fewer than
        32 edges left and does nothing.
-     - bench run ``test=resets`` (a write in the first frame after ``rst_n``
-       rises, a ``rst_n`` pulse in mid-frame)
+     - bench run ``+test=resets +reset=pin`` (a write in the first frame
+       after ``rst_n`` rises, a ``rst_n`` pulse in mid-frame); SPI unit test
    * - R6
      - Resetting only the rx side of the input FIFO with the write pointer
        at 9 and the read pointer at 7 changes several Gray bits at once, and
@@ -80,7 +83,7 @@ run that shows the fix. Bench runs are named by their plusargs (see
        progress. ``rx_port`` refuses bytes until both sides have left reset,
        and the next ``rx_sync`` starts a clean cluster.
      - FIFO unit test at occupancy 0, 1 and 3 and at a multi-bit Gray step;
-       bench run ``test=resets``
+       bench run ``+test=resets +reset=rx``
    * - R7
      - Starting MBIST over SPI while a cluster streams in would use a
        macro's functional port in the cycle before ``A_BIST_EN`` changes,
@@ -89,7 +92,7 @@ run that shows the fix. Bench runs are named by their plusargs (see
      - Entry holds all functional logic in reset, keeps both memory enables
        low for a cycle, switches ``A_BIST_EN`` and waits a cycle; exit
        reverses the steps.
-     - assertion in the SRAM wrappers; bench run ``test=mbist``
+     - assertion in the SRAM wrappers; bench run ``+test=mbist``
    * - R8
      - Into 8 pF the output pad rises in 3.96 ns and falls in 3.73 ns at the
        slow corner. ``out_clk`` takes the rise arc and the earliest data
@@ -140,8 +143,9 @@ run that shows the fix. Bench runs are named by their plusargs (see
      - serious
      - A codeword is also uncorrectable when 2L - rho exceeds 32 or the
        locator's degree differs from L.
-     - ``kes`` unit test; model tests; bench run ``test=uncorrectable``
-       (31 erasures and 1 error, 29 erasures and 2 errors)
+     - ``kes`` unit test; model tests (all 255 error values); bench run
+       ``+test=resets +reset=dec`` (case ``ldc_fail``: 31 erasures and 1
+       error, 29 erasures and 2 errors)
    * - C2
      - Activity averaged over the whole workload run holds the decoder idle
        about 80% of the time, so the IR drop at the peak, during the LDC
