@@ -117,8 +117,12 @@ module syndrome_lanes #(
         if (start ? bis : held_bis) begin
           small_addr <= {start ? codeword[4:0] : bis_codeword, issue_word[2:0]};
         end else begin
-          bank_en[issue_bank] <= 1'b1;
-          bank_addr[11 * issue_bank +: 11] <= issue_address;
+          for (int b = 0; b < 5; b++) begin
+            if (issue_bank == 3'(b)) begin
+              bank_en[b] <= 1'b1;
+              bank_addr[11 * b +: 11] <= issue_address;
+            end
+          end
           small_addr <= 8'd216 + {3'b000, issue_word};
         end
       end

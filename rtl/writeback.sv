@@ -137,9 +137,11 @@ module writeback (
     end
     taken = 3'(match[0]) + 3'(match[1]) + 3'(match[2]) + 3'(match[3]);
     pattern_half = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (match[k]) begin
-        pattern_half[8 * entry_symbol[k][1:0] +: 8] = pattern_half[8 * entry_symbol[k][1:0] +: 8] | entry_value[k];
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (match[k] && entry_symbol[k][1:0] == 2'(lane)) begin
+          pattern_half[8 * lane +: 8] = pattern_half[8 * lane +: 8] | entry_value[k];
+        end
       end
     end
   end
@@ -203,14 +205,18 @@ module writeback (
       bank_en <= '0;
       bank_we <= '0;
       bank_addr <= '0;
-      if (word_step && read_word) begin
-        bank_en[step_bank] <= 1'b1;
-        bank_addr[11 * step_bank +: 11] <= step_address;
+      for (int b = 0; b < 5; b++) begin
+        if (word_step && read_word && step_bank == 3'(b)) begin
+          bank_en[b] <= 1'b1;
+          bank_addr[11 * b +: 11] <= step_address;
+        end
+        if (word_step && history_read[1] && history_bank[1] == 3'(b)) begin
+          bank_en[b] <= 1'b1;
+          bank_we[b] <= 1'b1;
+          bank_addr[11 * b +: 11] <= history_address[1];
+        end
       end
       if (word_step && history_read[1]) begin
-        bank_en[history_bank[1]] <= 1'b1;
-        bank_we[history_bank[1]] <= 1'b1;
-        bank_addr[11 * history_bank[1] +: 11] <= history_address[1];
         wdata <= rdata ^ pattern;
       end
 
