@@ -14,6 +14,14 @@ unset_case_analysis [get_ports {scan_in[*]}]
 # Layout also repairs the paths to and from the BIST ports, which sign-off times in mbist mode.
 unset_case_analysis [get_pins u_core.u_regfile.mbist_mode*/Q]
 
+# scan_en and test_mode are static in every mode and change only while the clocks are stopped, so their trees need no hold padding.
+set_false_path -hold -from [get_ports {scan_en test_mode}]
+
 # Scan inputs get a quarter of the core period, as they get a quarter of the shift period
 set_input_delay -clock core_clk -max 2.8 [get_ports {scan_in[*] scan_en test_mode}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*] scan_en test_mode}]
+# Chains may start on rx_clk or spi_sck flops, whose paths from core_clk the crossings leave without hold, so the scan inputs are timed against those clocks too.
+set_input_delay -clock rx_clk -max 2.8 -add_delay [get_ports {scan_in[*]}]
+set_input_delay -clock rx_clk -min 0.0 -add_delay [get_ports {scan_in[*]}]
+set_input_delay -clock spi_sck -max 2.8 -add_delay [get_ports {scan_in[*]}]
+set_input_delay -clock spi_sck -min 0.0 -add_delay [get_ports {scan_in[*]}]

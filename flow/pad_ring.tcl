@@ -1,11 +1,13 @@
 # Pad ring
 
 # Pad order on each side, west to east on the north and south rows and
-# south to north on the east and west rows
+# south to north on the east and west rows. spi_miso stands beside spi_sck,
+# because its register is clocked from that pad and its budget leaves no
+# room for a long clock wire.
 set pad_order {
     IO_NORTH {
         pad_rst_n pad_irq pad_vdd_n pad_core_clk pad_vss_n
-        pad_spi_sck pad_spi_mosi pad_spi_csn pad_spi_miso
+        pad_spi_mosi pad_spi_csn pad_spi_sck pad_spi_miso
     }
     IO_WEST {
         pad_vss_w pad_iovdd_w pad_rx_sync pad_rx_valid

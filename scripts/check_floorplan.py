@@ -131,7 +131,7 @@ def read_def(path):
                         design["special"].add(words[index + 1])
             elif section == "NETS" and words[0] == "-":
                 net = words[1]
-                pins = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+                pins = re.findall(r"\( (\S+) (\S+) \)", " ".join(words).split(" + ")[0])
                 design["nets"][net] = pins
                 for index, word in enumerate(words):
                     if word in ("ROUTED", "NEW") and index + 1 < len(words):
@@ -335,6 +335,27 @@ def main():
             lengths.append(length)
         check(sum(lengths) == len(scan), f"chains hold {sum(lengths)} of {len(scan)} scan flops, with {lockups} lockup latches")
         check(max(lengths) - min(lengths) <= 1, f"chains balanced ({', '.join(map(str, lengths))})")
+
+    # Scan enable tree
+    enable = net_of.get(("pad_scan_en", "p2c"))
+    reached, buffers, widest, level, depth = 0, 0, 0, [enable], 0
+    while level:
+        following = []
+        for net in level:
+            loads = [(instance, pin) for instance, pin in pins_of.get(net, []) if pin not in OUTPUT_PINS]
+            widest = max(widest, len(loads))
+            for instance, pin in loads:
+                master = components.get(instance, {}).get("master", "")
+                if pin == "SCE" and master.startswith("sg13g2_sdf"):
+                    reached += 1
+                elif pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv")):
+                    buffers += 1
+                    following.append(net_of.get((instance, "Y" if "inv" in master else "X")))
+        level = [net for net in following if net]
+        depth += bool(level)
+    check(reached == len(scan) and widest <= 8,
+          f"scan_en reaches {reached} of {len(scan)} scan enables through {buffers} buffers in {depth} levels, "
+          f"at most {widest} loads a net")
 
     # Spare cells
     print("Spare cells")
