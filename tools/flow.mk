@@ -173,13 +173,15 @@ $(FINAL_DB): $(FINAL_DEF)
 FINAL_ODB_FLOW := $(RESULTS)/6_final.odb
 $(FLOW_BUILD)/clock_%.rpt: $(RESULTS)/6_final.def
 	cd $(REPO) && env CORNER=$* DATABASE=$(FINAL_ODB_FLOW) SPEF=$(RESULTS)/6_final.spef \
-		$(PNR_RUN) scripts/clock_report.tcl > $@.log 2>&1; status=$$?; mv $@.log $@; \
-		grep -E "^(clock|core_clk|rx_clk|spi_sck|macros) |lead|FAIL|Clock check" $@; test $$status -eq 0
+		$(PNR_RUN) scripts/clock_report.tcl > $@.log 2>&1; status=$$?; \
+		grep -E "^(clock|core_clk|rx_clk|spi_sck|macros) |lead|FAIL|Clock check" $@.log; \
+		test $$status -eq 0 && mv $@.log $@
 
 # Floorplan, scan, spare, decap and layer checks on the final DEF
 $(FLOW_BUILD)/check_layout.log: $(FINAL_DEF)
-	cd $(REPO) && python3 scripts/check_floorplan.py $< > $@.new; status=$$?; mv $@.new $@; \
-		grep -E "FAIL|Floorplan check|largest|decap " $@; test $$status -eq 0
+	cd $(REPO) && python3 scripts/check_floorplan.py $< > $@.new; status=$$?; \
+		grep -E "FAIL|Floorplan check|largest|decap |scan_en" $@.new; \
+		test $$status -eq 0 && mv $@.new $@
 
 # Final layout picture
 ROUTED_PNG := $(REPO)/runs/sumo_topaz_final.png
