@@ -12,7 +12,7 @@ bench-signoff:
 
 # Mutants of the RTL against the testbench
 mutants:
-	cd $(REPO) && signoff run signoff/sumo_topaz.toml --only mutants --out build/signoff/mutants
+	cd $(REPO) && signoff run signoff/sumo_topaz.toml --only mutants -j 8 --out build/signoff/mutants
 
 # Everything that CI runs
-ci: unit bench-signoff ci-flow
+ci: unit bench-signoff mutants ci-flow

@@ -2,11 +2,15 @@
 include = "signoff/sumo_topaz.limits.toml"
 design = "design.json"
 
+# The layout folder can point at a copy of the flow's results (-D layout=...)
+[vars]
+layout = "build/flow/results"
+
 [files]
 synth = "build/synth/sumo_topaz.v"
-def = "build/flow/results/final.def"
-odb = "build/flow/results/final.odb"
-gds = "build/flow/results/final.gds"
+def = "$layout/final.def"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 # Modes
 [[mode]]
