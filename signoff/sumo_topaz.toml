@@ -140,3 +140,34 @@ load_ff = 660
 name = "*"
 modes = ["func", "mbist", "shift"]
 driver = "sg13g2_buf_4"
+
+# Faults that only faulty macros or the register file test can show
+[[fault]]
+name = "mbist_log_step"
+patch = "tests/faults/mbist_log_step.patch"
+command = "make mbist-test"
+says = "step 13 bits"
+
+[[fault]]
+name = "mbist_failmap_bit5"
+patch = "tests/faults/mbist_failmap_bit5.patch"
+command = "make mbist-test"
+says = "failmap a85, expected failmap aa5"
+
+[[fault]]
+name = "mbist_log_head"
+patch = "tests/faults/mbist_log_head.patch"
+command = "make mbist-test"
+says = "ERROR: entry 502 is macro 7 address 997"
+
+[[fault]]
+name = "mbist_stage3_read"
+patch = "tests/faults/mbist_stage3_read.patch"
+command = "make mbist-test"
+says = "predicted failures never reached the log"
+
+[[fault]]
+name = "regfile_log_pop"
+patch = "tests/faults/regfile_log_pop.patch"
+command = "make unit-control"
+says = "log popped 16 times by accesses other than a LOG_POP write"

@@ -24,6 +24,14 @@ module tb_sumo_topaz;
   localparam int PAD_EDGES_MIN = 45004;
   localparam int PAD_EDGES_MAX = 45005;
 
+  // Remainder of x^254 divided by g(x), as symbols 216 to 247. Added to the
+  // check symbols of a codeword, it gives the syndromes of one error at
+  // position 254, which lies past the end of the shortened LDC code.
+  localparam bit [7:0] OUTSIDE_CHECK [32] = '{
+    8'h13, 8'h8F, 8'hB4, 8'h3B, 8'hDD, 8'h1D, 8'h31, 8'h2D, 8'hE7, 8'h09, 8'h49, 8'h49, 8'h9F, 8'h02, 8'h9E, 8'h88,
+    8'hD4, 8'hDA, 8'h0E, 8'h71, 8'hD7, 8'h14, 8'hBB, 8'h37, 8'h89, 8'hB5, 8'hCB, 8'h71, 8'h61, 8'h87, 8'h0E, 8'hFB
+  };
+
   // Register write effect and output stop, in core cycles
   localparam int WRITE_EFFECT = 6;
   localparam int OUTPUT_STOP = 3;
@@ -327,6 +335,34 @@ module tb_sumo_topaz;
   function automatic bit [15:0] case_stat(int slot, int index);
     return stat_mem[slot * STAT_LINES + index];
   endfunction
+
+  // Stream offset of symbol i of an LDC codeword
+  function automatic int ldc_offset(int codeword, int symbol);
+    int j;
+    int row;
+    int x;
+    j = ((codeword - 3 * symbol) % LDC_CODEWORDS + LDC_CODEWORDS) % LDC_CODEWORDS;
+    row = 2 * symbol + j / 152;
+    x = j % 152;
+    return 155 * row + x + x / 38;
+  endfunction
+
+  // Give one codeword of an error-free case a single error outside the code.
+  // Its locator has degree 1 and no root in positions 0 to 247, so the
+  // codeword must come out uncorrectable and unchanged.
+  task automatic add_outside_error(int slot, int codeword);
+    int offset;
+    for (int i = 0; i < STAT_LINES; i++)
+      if (case_stat(slot, i) != 0)
+        fail($sformatf("case %s is not error-free", case_name[slot]));
+    for (int i = 0; i < 32; i++) begin
+      offset = ldc_offset(codeword, 216 + i);
+      in_mem[slot * IN_LINES + offset / 8][8 * (offset % 8) +: 8] ^= OUTSIDE_CHECK[i];
+    end
+    err_mem[slot * LDC_CODEWORDS + codeword] = 1'b1;
+    stat_mem[slot * STAT_LINES + 1] = 16'd1;
+    note($sformatf("codeword %0d of case %s carries an error at position 254", codeword, case_name[slot]));
+  endtask
 
   // Clocks, started once their options are read
   task automatic run_core_clock();
@@ -989,6 +1025,56 @@ module tb_sumo_topaz;
     note("frame right after rst_n taken whole");
   endtask
 
+  // rst_n in test mode, with an interrupt pending and a cluster arriving
+  task automatic test_mode_reset();
+    int cut;
+    int next;
+    write(REG_IRQ_ENABLE, IRQ_DROP);
+    cut = new_cluster(0, 1'b0);
+    next = new_cluster(0, 1'b0);
+    send_cluster(cut, random_range(100, 300), 0, 0);
+    send_cluster(next, random_range(100, 300), 0, 0);
+    rx_idle(1);
+    dropped_expected++;
+    expect_reg(REG_IRQ_STATUS, IRQ_DROP, IRQ_DROP, "after an early rx_sync");
+    if (irq !== 1'b1)
+      fail("irq low with IRQ_STATUS.DROP enabled");
+
+    // Raise test_mode, then pulse rst_n, which must act without the synchronizers
+    away_from_edges();
+    test_mode = 1'b1;
+    repeat (3)
+      @(posedge core_clk);
+    away_from_edges();
+    if (irq !== 1'b1)
+      fail("irq fell when test_mode rose");
+    rst_n = 1'b0;
+    #1000;
+    if (irq !== 1'b0)
+      fail("irq still high with rst_n low in test mode");
+    note("rst_n low in test mode, irq low");
+    repeat (3)
+      @(posedge core_clk);
+    away_from_edges();
+    rst_n = 1'b1;
+
+    // Leave test mode once both domains would also be out of reset through their synchronizers
+    repeat (3)
+      @(posedge rx_clk);
+    repeat (3)
+      @(posedge core_clk);
+    away_from_edges();
+    test_mode = 1'b0;
+    clusters_expected = 0;
+    dropped_expected = 0;
+    dropped_cleared = 0;
+    irq_enable_model = 16'h0000;
+    expect_reg(REG_IRQ_ENABLE, 16'h0000, 16'hFFFF, "after rst_n in test mode");
+    expect_reg(REG_IRQ_STATUS, 16'h0000, 16'hFFFF, "after rst_n in test mode");
+    check_status(16'h0000, 16'hFFFF, "after rst_n in test mode");
+    note("rst_n in test mode reset the core and dropped the cluster in progress");
+  endtask
+
   // rst_n alone in mid-traffic, with register traffic before it
   task automatic test_reset_pin();
     int first;
@@ -1001,6 +1087,7 @@ module tb_sumo_topaz;
     check_register_map();
     spi_frame_checks();
     write(REG_IRQ_ENABLE, IRQ_DECODED | IRQ_LDC_FAIL);
+    add_outside_error(1 % case_total, random_range(0, LDC_CODEWORDS - 1));
     first = new_cluster(0, 1'b1);
     second = new_cluster(1 % case_total, 1'b1);
     last = new_cluster(1 % case_total, 1'b1);
@@ -1074,6 +1161,7 @@ module tb_sumo_topaz;
     join
     wait_outputs_done();
     check_dropped("after rst_n");
+    test_mode_reset();
   endtask
 
   // CTRL.RX_SRST with the input idle, paused, sparse and at full rate

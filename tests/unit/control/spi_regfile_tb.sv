@@ -279,12 +279,24 @@ module spi_regfile_tb;
     write_register(7'h10, 16'h8002);
     expect_register(7'h10, 16'h0002, "MBIST_CTRL reads START as zero");
     write_register(7'h10, 16'h0001);
+
+    // Check that no other write or a read of LOG_POP pops the log
+    expect_register(7'h19, 16'h0000, "LOG_POP reads zero");
+    write_register(7'h18, 16'hFFFF);
+    write_register(7'h1A, 16'hFFFF);
+    if (pops != 0) begin
+      $display("ERROR: log popped %0d times by accesses other than a LOG_POP write", pops);
+      errors++;
+    end
+
+    // Pop once for each LOG_POP write, whatever its data
     write_register(7'h19, 16'h0000);
     write_register(7'h19, 16'hFFFF);
     if (starts != 1 || pops != 2 || mbist_alg != 2'd1) begin
       $display("ERROR: %0d starts, %0d pops, alg %0d", starts, pops, mbist_alg);
       errors++;
     end
+    $display("log popped %0d times by two LOG_POP writes", pops);
 
     if (errors == 0) begin
       $display("SPI REGFILE TEST PASS");
