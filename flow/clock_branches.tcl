@@ -252,6 +252,13 @@ foreach pad_name {pad_irq pad_mbist_fail pad_spi_miso pad_scan_out0 pad_scan_out
     lassign [term_location [$source_net getFirstOutput]] from_x from_y
     lassign [term_location $pad_term] to_x to_y
     set core [$block getCoreArea]
+    # An output pad close to its clock pad (spi_miso beside spi_sck) gets its
+    # register beside the clock pad, which leaves the wire to the data side,
+    # where the register's drive is stronger than the clock pad's
+    if {abs($to_x - $from_x) + abs($to_y - $from_y) < 600 * $dbu} {
+        set to_x $from_x
+        set to_y $from_y
+    }
     set to_x [expr {min(max($to_x, [$core xMin] + 30 * $dbu), [$core xMax] - 30 * $dbu)}]
     set to_y [expr {min(max($to_y, [$core yMin] + 30 * $dbu), [$core yMax] - 30 * $dbu)}]
     $flop setLocation $to_x $to_y
