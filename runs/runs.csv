@@ -5,3 +5,9 @@ synth_lanes2,synthesis,433e556,2,69553,7105121,,,,,,,LANES default of decode_ctr
 synth_lanes4,synthesis,433e556,4,77842,7188047,,,,,,,scratch copy with LANES = 4 in every module
 synth_lanes8,synthesis,433e556,8,91119,7338264,,,,,,,scratch copy with LANES = 8 in every module
 place_lanes2,detailed placement,433e556,2,78705,6366282,56,0.00,0.00,-0.67,0.099,,func and mbist worst setup slack +0.49 ns; shift +5.55 ns; hold with ideal clocks
+cts_first,clock tree,6ddc930,2,,,56,-0.99,,0.10,,,layout report at slow with placement estimates; macro branch lead -0.10 ns; 4 mA outputs miss by up to 1.74 ns
+cts_branch,clock tree,6ddc930,2,,,56,-0.58,,0.10,,,row-fed macro branch behind two delay cells; lead 1.06 ns; 4 mA output registers clocked early
+route_first,detailed route,6ddc930,2,,,56,,,,902,0,global routing overflow at the mouth of the 80 um small-macro channel
+route_channel,sign-off slack,6ddc930,2,,,56,-0.26,-0.26,-1.88,2,0,200 um channel; shift hold misses on functional D inputs; spi_miso setup
+route_metal5,sign-off slack,6ddc930,2,82317,6415298,56,-0.28,-0.28,-0.05,0,0,Metal5 adjustment 0.1; shift D hold left out; lead 1.54 ns
+route_pads,sign-off slack,463b338,2,,,56,-0.09,-0.09,-0.13,0,0,clean build; spi_miso beside spi_sck; scan_in hold into an rx chain head
