@@ -1411,10 +1411,14 @@ module tb_sumo_topaz;
   // Final checks and verdict
   task automatic finish_run();
     bit [15:0] status;
+    int checked;
     wait_outputs_done();
-    for (int i = 0; i < cluster_total; i++)
+    checked = 0;
+    for (int i = 0; i < cluster_total; i++) begin
       if (c_ended[i] && c_wanted[i] && !c_checked[i])
         fail($sformatf("cluster %0d was never checked at the output", i));
+      checked += c_checked[i];
+    end
     reg_read(REG_STATUS, status);
     if (status != 16'h0000)
       fail($sformatf("STATUS 0x%04h at the end, expected idle", status));
@@ -1426,7 +1430,7 @@ module tb_sumo_topaz;
       if (latencies[i] != LATENCY)
         fail("latency spread");
     note($sformatf("%0d clusters checked at the output, %0d outputs stopped on purpose, %0d dropped at the input",
-                   clusters_expected - aborted_outputs, aborted_outputs, dropped_expected));
+                   checked, aborted_outputs, dropped_expected));
     $display("BENCH PASS");
     $finish;
   endtask
