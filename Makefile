@@ -1,6 +1,6 @@
 # Sumo-Topaz build
 
-.PHONY: all ci bench-signoff mutants
+.PHONY: all ci bench-signoff mutants coverage
 all: place
 
 include tools/flow.mk
@@ -14,5 +14,9 @@ bench-signoff:
 mutants:
 	cd $(REPO) && signoff run signoff/sumo_topaz.toml --only mutants -j 8 --out build/signoff/mutants
 
+# Line and branch coverage of the RTL by the testbench
+coverage:
+	cd $(REPO) && signoff run signoff/sumo_topaz.toml --only coverage --out build/signoff/coverage
+
 # Everything that CI runs
-ci: unit bench-signoff mutants ci-flow
+ci: unit bench-signoff coverage mutants ci-flow
