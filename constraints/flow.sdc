@@ -10,6 +10,10 @@ unset_case_analysis [get_ports scan_en]
 # The scan inputs feed the chain heads once scan_en is free.
 unset_case_analysis [get_ports {scan_in[*]}]
 
+# Read channel inputs
+# Shift mode times these inputs with no minimum delay, so the layout pads their hold for that budget too.
+set_input_delay -clock rx_clk -min 0.0 [get_ports {rx_data[*] rx_valid rx_sync}]
+
 # Memory test paths
 # Layout also repairs the paths to and from the BIST ports, which sign-off times in mbist mode.
 unset_case_analysis [get_pins u_core.u_regfile.mbist_mode*/Q]

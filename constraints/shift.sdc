@@ -39,5 +39,5 @@ set_output_delay -clock scan_clk -max 10.0 $shift_outputs
 set_output_delay -clock scan_clk -min 0.0 $shift_outputs
 
 # Functional inputs
-# scan_en holds every scan flop on its scan input while shifting, so the functional D inputs carry no data and their hold checks are left out; hold stays timed on the scan inputs and the lockup latches.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "lib_pin_name == D"]
+# scan_en holds every scan flop on its scan input while shifting, so the functional D inputs carry no data between registers and their hold checks are left out; hold stays timed from the ports, on the scan inputs and on the lockup latches.
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "lib_pin_name == D"]
