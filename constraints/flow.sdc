@@ -11,8 +11,8 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in[*]}]
 
 # Read channel inputs
-# Shift mode times these inputs with no minimum delay, so the layout pads their hold for that budget too.
-set_input_delay -clock rx_clk -min 0.0 [get_ports {rx_data[*] rx_valid rx_sync}]
+# Shift mode times these inputs with no minimum delay, so the layout pads their hold for that budget too. The layout's estimate of the pad nets left hold at the first registers 0.14 ns short of sign-off's extraction, so it pads for 0.3 ns more.
+set_input_delay -clock rx_clk -min -0.3 [get_ports {rx_data[*] rx_valid rx_sync}]
 
 # Memory test paths
 # Layout also repairs the paths to and from the BIST ports, which sign-off times in mbist mode.
@@ -24,8 +24,8 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 # Scan inputs get a quarter of the core period, as they get a quarter of the shift period
 set_input_delay -clock core_clk -max 2.8 [get_ports {scan_in[*] scan_en test_mode}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*] scan_en test_mode}]
-# Chains may start on rx_clk or spi_sck flops, whose paths from core_clk the crossings leave without hold, so the scan inputs are timed against those clocks too.
+# Chains may start on rx_clk or spi_sck flops, whose paths from core_clk the crossings leave without hold, so the scan inputs are timed against those clocks too, with the same 0.3 ns of hold margin as the read channel inputs.
 set_input_delay -clock rx_clk -max 2.8 -add_delay [get_ports {scan_in[*]}]
-set_input_delay -clock rx_clk -min 0.0 -add_delay [get_ports {scan_in[*]}]
+set_input_delay -clock rx_clk -min -0.3 -add_delay [get_ports {scan_in[*]}]
 set_input_delay -clock spi_sck -max 2.8 -add_delay [get_ports {scan_in[*]}]
-set_input_delay -clock spi_sck -min 0.0 -add_delay [get_ports {scan_in[*]}]
+set_input_delay -clock spi_sck -min -0.3 -add_delay [get_ports {scan_in[*]}]
