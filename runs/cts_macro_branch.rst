@@ -88,12 +88,12 @@ column is the arrival at the clock pad's core-side pin, and the others count
 from there::
 
     clock     corner   pins      pad       min      mean       max      skew
-    core_clk  slow     9594    2.185     2.815     2.909     3.030     0.215
-    rx_clk    slow      166    2.150     0.605     0.627     0.645     0.040
-    spi_sck   slow       36    2.175     0.855     0.857     0.860     0.005
-    macros    slow       24              0.780     1.130     1.495     0.715
-    Macro branch lead at slow: 1.414 ns on the mean register, 1.320 ns on the earliest
-    out_clk pad input at slow: 3.340 ns, 0.431 ns after the mean register
+    core_clk  slow     9594    2.185     2.810     2.899     3.030     0.220
+    rx_clk    slow      166    2.150     0.605     0.627     0.650     0.045
+    spi_sck   slow       36    2.175     0.855     0.855     0.855     0.000
+    macros    slow       24              0.780     1.126     1.490     0.710
+    Macro branch lead at slow: 1.409 ns on the mean register, 1.320 ns on the earliest
+    out_clk pad input at slow: 3.340 ns, 0.441 ns after the mean register
 
 .. list-table::
    :header-rows: 1
@@ -104,28 +104,28 @@ from there::
      - Insertion, fast (ns)
      - Skew, fast (ns)
    * - ``core_clk`` registers
-     - 2.91
+     - 2.90
      - 0.22
      - 1.28
-     - 0.08
+     - 0.09
    * - ``rx_clk``
      - 0.63
-     - 0.04
+     - 0.05
      - 0.30
      - 0.02
    * - ``spi_sck``
      - 0.86
-     - 0.01
-     - 0.38
      - 0.00
+     - 0.38
+     - 0.01
    * - macro branch
-     - 1.13 (latest 1.50)
-     - 0.72
+     - 1.13 (latest 1.49)
+     - 0.71
      - 0.53 (latest 0.70)
      - 0.34
 
 The macro branch leads the mean register by 1.41 ns at the slow corner and
-0.59 ns at the fast one, above the 0.46 ns that the plan expects there. The
+0.58 ns at the fast one, above the 0.46 ns that the plan expects there. The
 south row is the last of the macros, because its feed runs 2.5 mm from the
 north pad. ``rx_clk`` stays a shallow tree beside the west pads and
 ``spi_sck`` one beside the north pads. The lead fell from 1.54 to 1.41 ns

@@ -104,15 +104,18 @@ placed failed the utilization and pin side checks::
 Results
 -------
 
+The table gives the final layout, built from an empty build folder with
+``make signoff-layout`` in seven minutes.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
    * - Cells (logic, pads and macros, without fill and decap)
-     - 82,317
+     - 80,526
    * - Cell and macro area
-     - 6,415,298 um2
+     - 6,399,576 um2
    * - Core utilization
      - 56%
    * - Global routing overflow
@@ -122,9 +125,9 @@ Results
    * - Antenna violations
      - 0
    * - Wire length (global route)
-     - 7.6 m
+     - 7.7 m
    * - Largest distance to a spare group
-     - 206 um
+     - 199 um
    * - Decap share
      - 3.50%
 

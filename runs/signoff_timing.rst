@@ -86,6 +86,36 @@ the register's own inverters, runs to the data pad. This layout was built
 before the scan inputs were timed against ``rx_clk``, so the hold miss at
 the rx chain head is the one described above.
 
+Fourth timing
+-------------
+
+With the ``spi_miso`` register beside the clock pad, setup was met in every
+mode and corner, by 0.22 ns at worst. The shift hold misses that remained
+start at ports::
+
+    fail hold/shift/slow_1p08V_125C: -0.13812 ns (at least 0), scan_in[1] to u_core.u_rx_port.pad_sync$_DFF_PP0_/SCD; 2 of 13221 endpoints miss
+    fail hold/shift/fast_1p32V_m40C: -0.13469 ns (at least 0), rx_data[5] to u_core.u_rx_port.pad_data[5]$_DFF_PP0_/D; 7 of 13221 endpoints miss
+
+The scan input misses stayed although the layout now timed them against
+``rx_clk``, because the layout's estimate of the nets from the bond pads
+gave these paths 0.14 ns more than sign-off's extraction. The layout's
+constraints now pad the read channel and scan inputs for 0.3 ns more hold
+than the budgets ask. The ``rx_data`` misses come from the change below,
+which the run read halfway through.
+
+Ports in shift mode
+-------------------
+
+The constraint check on the placed design then failed, since the shift
+exception also cut the hold checks from the ports::
+
+    fail port_hold: 11 ports are timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay): rx_data[0], rx_data[1], rx_data[2], rx_data[3], rx_data[4] and 6 more
+
+The exception now starts from registers alone, so every port keeps its
+hold check. Shift mode gives the read channel inputs no minimum delay,
+where functional mode gives them 1.0 ns, so the layout's constraints now
+take the shift figure and pad those inputs for it.
+
 Electrical
 ----------
 
