@@ -74,7 +74,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/spare_cells.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 
 # Finishing
-# Decap goes in before detailed routing; fillers after it are plain fill
-# cells, because IHP decap cells placed after routing break rule M1.b.
+# Decap goes in before detailed routing, and the fillers after it are plain
+# fill cells, because IHP decap cells placed after routing break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL = 1
