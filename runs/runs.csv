@@ -13,3 +13,4 @@ route_metal5,sign-off slack,6ddc930,2,82317,6415298,56,-0.28,-0.28,-0.05,0,0,Met
 route_pads,sign-off slack,463b338,2,,,56,-0.09,-0.09,-0.13,0,0,clean build; spi_miso beside spi_sck; scan_in hold into an rx chain head
 mutants_first,RTL mutants,463b338,2,,,,,,,,,27 of 30 and 16 of 20 mutants caught (26 and 15 before); five faults caught by the unit tests; coverage 96.3% of lines and 95.5% of branches
 route_miso,sign-off slack,463b338,2,,,56,0.22,0.00,-0.14,0,0,spi_miso register beside spi_sck; setup met in every mode; shift hold misses from scan_in and rx_data
+route_final,sign-off slack,463b338,2,80526,6399576,56,0.22,0.00,-0.14,0,0,final layout; func and mbist met at both corners; one shift hold miss at the rx chain head

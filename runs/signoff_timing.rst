@@ -116,6 +116,48 @@ hold check. Shift mode gives the read channel inputs no minimum delay,
 where functional mode gives them 1.0 ns, so the layout's constraints now
 take the shift figure and pad those inputs for it.
 
+Final timing
+------------
+
+On the final layout every setup and hold check in functional and memory
+test mode is met, and shift mode misses at one endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow (ns)
+     - Setup, fast (ns)
+     - Hold, slow (ns)
+     - Hold, fast (ns)
+   * - func
+     - +0.22
+     - +2.90
+     - +0.31
+     - +0.07
+   * - mbist
+     - +0.22
+     - +2.90
+     - +0.31
+     - +0.07
+   * - shift
+     - +5.22
+     - +7.90
+     - -0.14
+     - -0.13
+
+::
+
+    fail hold/shift/slow_1p08V_125C: -0.13963 ns (at least 0), scan_in[1] to u_core.u_rx_port.pad_sync$_DFF_PP0_/SCD; 1 of 13221 endpoints miss
+
+The ``rx_data`` misses are gone. The miss at the head of chain 1 stayed,
+although the layout now asks for 0.3 ns more hold there: the path runs
+from the south scan pad to the west rx registers through four inverters
+that repair put in for the wire, and the layout's hold repair added no
+delay to it. Why it was left is not found yet. Starting each chain on a
+core flop, whose tree is 2.3 ns later than the rx tree, or a fixed delay
+cell ahead of an rx or SPI chain head in the scan step, would remove it.
+
 Electrical
 ----------
 
