@@ -183,7 +183,7 @@ foreach inst [$block getInsts] {
         set cell [odb::dbInst_create $block [$db findMaster $master] [$inst getName]_delay_$stage]
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
-        set new_net [odb::dbNet_create $block [$inst getName]_delay_$stage]
+        set new_net [odb::dbNet_create $block [$inst getName]_delay_${stage}_out]
         $pad_input disconnect
         $pad_input connect $new_net
         [$cell findITerm A] connect $net
