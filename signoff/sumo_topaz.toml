@@ -171,3 +171,12 @@ name = "regfile_log_pop"
 patch = "tests/faults/regfile_log_pop.patch"
 command = "make unit-control"
 says = "log popped 16 times by accesses other than a LOG_POP write"
+
+# Pad pins held to the pads' tables
+[[timing.macro_pin]]
+name = ["pad_out_clk/pad", "pad_out_data*/pad", "pad_out_valid/pad", "pad_out_sof/pad", "pad_out_err/pad"]
+reason = "the 8 pF board load of the output port lies above the 16 mA pad's Liberty limit, though within its tables"
+
+[[timing.macro_pin]]
+name = ["pad_spi_miso/pad", "pad_irq/pad", "pad_mbist_fail/pad", "pad_scan_out*/pad"]
+reason = "into 0.66 pF the 4 mA pad's slew is 1.23 ns at the slow corner, just above its 1.2 ns Liberty limit, and within its tables"
