@@ -185,3 +185,9 @@ reason = "into 0.66 pF the 4 mA pad's slew is 1.23 ns at the slow corner, just a
 [[timing.offset]]
 name = ["u_core.u_regfile.irq*", "u_core.u_mbist.fail*", "u_core.u_spi.spi_miso*", "u_core.u_decode.u_bis.map_hold[57]*", "u_core.u_decode.u_bis.arriving_window[2][3]*", "u_core.u_mbist.run_end*", "u_core.u_mbist.entry_bits[2][40]*"]
 reason = "each drives a 4 mA pad, which takes 2.6 ns into its board load at the slow corner; the register stands beside its pad on a clock branch of its own, 1.2 to 2.3 ns ahead of the core tree, to meet the output budget (the last four end the scan chains)"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a scan chain that passes from one clock domain to another takes a lockup latch (sg13g2_dllrq_1) at the crossing, so that shift hold holds"
