@@ -14,4 +14,4 @@ route_pads,sign-off slack,463b338,2,,,56,-0.09,-0.09,-0.13,0,0,clean build; spi_
 mutants_first,RTL mutants,463b338,2,,,,,,,,,27 of 30 and 16 of 20 mutants caught (26 and 15 before); five faults caught by the unit tests; coverage 96.3% of lines and 95.5% of branches
 route_miso,sign-off slack,463b338,2,,,56,0.22,0.00,-0.14,0,0,spi_miso register beside spi_sck; setup met in every mode; shift hold misses from scan_in and rx_data
 route_final,sign-off slack,463b338,2,80526,6399576,56,0.22,0.00,-0.14,0,0,final layout; func and mbist met at both corners; one shift hold miss at the rx chain head
-signoff_first,whole sign-off (partial),463b338,2,80526,,56,0.22,0.00,-0.14,0,0,lock design size bench antenna coverage placement mutants pass; netlist checks stopped on a cell and net of one name (fixed); later checks still running when recorded
+signoff_first,whole sign-off (partial),463b338,2,,,,,,,,,lock design size bench antenna coverage placement mutants pass; netlist checks stopped on a cell and net of one name (fixed); later checks still running when recorded
