@@ -7,7 +7,7 @@ from pathlib import Path
 from model import casefile, gen_cases
 from model.decoder import decode_cluster
 
-from .helpers import random_cluster
+from .support import random_cluster
 
 CASES = gen_cases.CASES_DIRECTORY
 

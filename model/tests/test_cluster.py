@@ -5,7 +5,7 @@ import unittest
 from model import cluster, rs
 from model.cluster import LDC_OFFSET, BIS_OFFSET
 
-from .helpers import random_cluster
+from .support import random_cluster
 
 
 def expected_place(row, m):

@@ -7,7 +7,7 @@ from model import cluster, inject, schedule
 from model.decoder import (OUTPUT_WORDS, decode_cluster, erased_runs,
                            erasures_from_failures)
 
-from .helpers import random_cluster
+from .support import random_cluster
 
 
 def erased_list(failed_indices):
@@ -43,7 +43,7 @@ class RunErasureTest(unittest.TestCase):
             self.assertEqual(erasures[c], [i])
         self.assertEqual(sum(len(e) for e in erasures), cluster.RUN_BYTES)
 
-    def test_helper_gives_exact_counts(self):
+    def test_random_cluster_gives_exact_counts(self):
         rng = random.Random(4)
         targets = {0: 32, 40: 17, 80: 0}
         failed = inject.plan_erasures(targets, rng)

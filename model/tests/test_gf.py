@@ -4,7 +4,7 @@ import unittest
 
 from model import gf
 
-from .helpers import slow_mul
+from .support import slow_mul
 
 
 class FieldTest(unittest.TestCase):

@@ -7,7 +7,7 @@ from model import gf, rs
 from model.gen_cases import find_pattern
 from model.rs import BIS, LDC, PARITY
 
-from .helpers import slow_codeword_value, slow_power
+from .support import slow_codeword_value, slow_power
 
 
 def poly_mod_generator(exponent):

@@ -1,4 +1,4 @@
-# Test helpers
+# Test support
 
 import random
 
