@@ -41,7 +41,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 # Power window
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=maxerase_0,maxerase_1,maxerase_2,phase_ps=2626"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
