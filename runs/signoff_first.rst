@@ -39,6 +39,11 @@ checks after ``mutants`` have no figure here yet.
      - error on the layout netlist; the synthesized netlist passes its five
        runs
      - 623
+   * - power, ir
+     - error: the configuration named the workload ``test=workload``, which
+       matches no run, since a run is named by all its plusargs; it now
+       names the run in full
+     - 3,448
 
 The four checks that read the layout's netlist stopped on one line::
 
