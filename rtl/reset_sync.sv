@@ -26,6 +26,14 @@ module reset_sync (
   end
 
   // Bypass from the pad reset
-  assign sync_rst_n = test_mode ? rst_n : held;
+  // A kit mux keeps rst_n out of the functional reset: synthesis had built the
+  // bypass with a consensus term (rst_n & held), which passes the raw reset
+  // to every flop even with test_mode held low.
+  sg13g2_mux2_1 u_bypass (
+    .A0(held),
+    .A1(rst_n),
+    .S (test_mode),
+    .X (sync_rst_n)
+  );
 
 endmodule

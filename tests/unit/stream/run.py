@@ -31,7 +31,7 @@ MEMORY = [
 
 BENCHES = {
     "tb_deint_writer": [RTL / "deint_writer.sv"],
-    "tb_stream_fifo": [RTL / "sync_2ff.sv", RTL / "reset_sync.sv", RTL / "rx_port.sv", RTL / "async_fifo.sv"],
+    "tb_stream_fifo": [RTL / "sync_2ff.sv", HERE / "sg13g2_mux2_1.sv", RTL / "reset_sync.sv", RTL / "rx_port.sv", RTL / "async_fifo.sv"],
     "tb_cluster_buffer": MEMORY,
     "tb_out_port": MEMORY + [RTL / "out_port.sv"],
 }
