@@ -43,6 +43,10 @@ link_design sumo_topaz
 # Keep every pad, also those whose core side is not used yet
 set_dont_touch [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 
+# Keep the reset bypass muxes as instantiated, so the raw reset reaches no
+# functional reset pin through a restructured mux
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1" *]
+
 read_sdc $::env(SYNTH_SDC)
 
 # Build for the slow corner clocks
