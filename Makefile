@@ -5,6 +5,7 @@ all: place
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/gatesim.mk
 
 # Testbench runs through the sign-off command's function checks
 bench-signoff:
@@ -17,6 +18,11 @@ mutants:
 # Line and branch coverage of the RTL by the testbench
 coverage:
 	cd $(REPO) && signoff run signoff/sumo_topaz.toml --only coverage --out build/signoff/coverage
+
+# Floorplan check on the final DEF and on copies with one fault each
+.PHONY: check-scripts
+check-scripts:
+	cd $(REPO) && PYTHONDONTWRITEBYTECODE=1 python3 -m unittest tests.scripts.test_check_floorplan -v
 
 # Everything that CI runs
 ci: unit bench-signoff coverage mutants ci-flow

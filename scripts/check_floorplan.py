@@ -287,8 +287,11 @@ def main():
         pins_of.setdefault(net, []).append((instance, pin))
     chain_inputs = [net_of.get((f"pad_scan_in{chain}", "p2c")) for chain in range(SCAN_CHAINS)]
     chain_outputs = [net_of.get((f"pad_scan_out{chain}", "c2p")) for chain in range(SCAN_CHAINS)]
+    # Spares, decap and the chains are in before detailed routing, so a routed
+    # layout that lacks them fails instead of skipping their checks
+    routed = bool(design["signal_layers"])
     tied = [net for net in chain_outputs if any(pin == "L_LO" for _, pin in pins_of.get(net, []))]
-    if tied:
+    if tied and not routed:
         print("  note  the scan chains are not stitched yet, so the chain check is skipped")
     else:
         drivers = {}
@@ -364,8 +367,10 @@ def main():
         match = re.match(r"^spare_(\d+)_", name)
         if match and part["place"]:
             groups.setdefault(int(match.group(1)), []).append(box(name))
-    if not groups:
+    if not groups and not routed:
         print("  note  no spare cells are placed yet, so the distance check is skipped")
+    elif not groups:
+        check(False, "spare groups placed in the routed layout")
     else:
         centers = numpy.array([((sum(item[0] + item[2] for item in members) / 2 / len(members)),
                                 (sum(item[1] + item[3] for item in members) / 2 / len(members)))
@@ -397,7 +402,7 @@ def main():
     decap = sum(area_of(part["master"]) for part in components.values() if part["master"].startswith("sg13g2_decap_"))
     standard = sum(area_of(part["master"]) for part in components.values()
                    if part["master"].startswith("sg13g2_") and not part["master"].startswith(NOT_LOGIC))
-    if not decap:
+    if not decap and not routed:
         print("  note  no decap cells are placed yet, so the share check is skipped")
     else:
         check(100.0 * decap / standard >= DECAP_SHARE,

@@ -1,0 +1,1 @@
+tests/gatesim/reset_tb.sv

@@ -1,0 +1,1 @@
+tests/gatesim/scan_tb.sv
