@@ -4,6 +4,12 @@ set chain_count 4
 set band_height 40.0
 set lockup_master sg13g2_dllrq_1
 set tie_master sg13g2_tiehi
+# Delay cells between each scan input pad and its chain's first flop. The
+# chain heads on the rx_clk tree missed hold from the port by 0.14 to 0.30 ns
+# in shift mode, and one cell gives only 0.24 ns at the fast corner and
+# 0.55 ns at the slow one, so each chain takes two.
+set head_delay_master sg13g2_dlygate4sd3_1
+set head_delay_stages 2
 set clock_pads {pad_core_clk pad_rx_clk pad_spi_sck}
 
 set db [ord::get_db]
@@ -85,6 +91,21 @@ proc is_first_stage {inst} {
     regexp {(sync|reset)[^.]*\.meta(\\?\[\d+\\?\])?(\$|$)} [$inst getName]
 }
 
+# A flop whose reset pin is tied has no known value after reset, so it must
+# not end a chain: its scan output pad would stay unknown in functional mode
+proc has_reset {inst} {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+        return 0
+    }
+    foreach term [[$reset getNet] getITerms] {
+        if {[string match sg13g2_tie* [[[$term getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Order each strip by clock domain. Falling-edge flops open their chain, so
 # that none takes data launched in the same cycle, and each domain is walked
 # in bands from south to north, alternating east and west.
@@ -143,7 +164,7 @@ foreach strip $strips {
     foreach flop $last_group {
         lassign $flop inst x y pad edge gated
         set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
-        if {!$gated && ![is_first_stage $inst] && ![string match u_core.u_buffer* [$inst getName]]
+        if {!$gated && ![is_first_stage $inst] && [has_reset $inst] && ![string match u_core.u_buffer* [$inst getName]]
                 && ($best < 0 || $distance < $best_distance)} {
             set best $index
             set best_distance $distance
@@ -151,7 +172,7 @@ foreach strip $strips {
         incr index
     }
     if {$best < 0} {
-        utl::error FLW 31 "No ungated flop can end scan chain [llength $chains]."
+        utl::error FLW 31 "No ungated flop with a reset can end scan chain [llength $chains]."
     }
     set tail [lindex $last_group $best]
     set last_group [linsert [lreplace $last_group $best $best] end $tail]
@@ -180,6 +201,17 @@ set lockups 0
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_net [pad_net pad_scan_in$chain p2c scan_in_core_$chain]
+    set head_objects [list $previous_net]
+    lassign [lindex $chains $chain 0 1 0] first_inst first_x first_y
+    for {set stage 0} {$stage < $head_delay_stages} {incr stage} {
+        set head [odb::dbInst_create $block [$db findMaster $head_delay_master] scan_in_delay_${chain}_$stage]
+        $head setLocation $first_x $first_y
+        $head setPlacementStatus PLACED
+        [$head findITerm A] connect $previous_net
+        set previous_net [odb::dbNet_create $block scan_in_delayed_${chain}_$stage]
+        [$head findITerm X] connect $previous_net
+        lappend head_objects $head $previous_net
+    }
     set previous {}
     set position 0
     set length 0
@@ -246,6 +278,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
     lappend lengths $length
+
+    # Keep repair from buffering the head, which would replace its delay cells
+    foreach object $head_objects {
+        $object setDoNotTouch 1
+    }
 }
 close $chain_file
 puts "Scan chains: [llength $lengths] chains of [join $lengths {, }] flops, $lockups lockup latches"
