@@ -22,7 +22,7 @@ coverage:
 # Floorplan check on the final DEF and on copies with one fault each
 .PHONY: check-scripts
 check-scripts:
-	cd $(REPO) && PYTHONDONTWRITEBYTECODE=1 python3 -m unittest tests.scripts.test_check_floorplan -v
+	cd $(REPO) && FINAL_DEF=$(FINAL_DEF) PYTHONDONTWRITEBYTECODE=1 python3 -m unittest tests.scripts.test_check_floorplan -v
 
 # Everything that CI runs
 ci: unit bench-signoff coverage mutants ci-flow

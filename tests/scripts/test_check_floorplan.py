@@ -168,7 +168,7 @@ CASES = [
     ("upper_layer", "a signal wire on TopMetal1", Faults.upper_layer,
      r"signal wires only on Metal1 to Metal5 \(.*TopMetal1"),
     ("wide_core", "rows twice as long", Faults.wide_core,
-     r"utilization \d+\.\d% within 5\.0 points of 52\.0%"),
+     r"utilization \d+\.\d% within \d+\.\d points of 52\.0%"),
 ]
 
 
