@@ -444,8 +444,8 @@ long. With 60 um to the east and west core edges for pad wiring the core is
 about 4,250 um wide. Buffer 0's row lies along the north edge of the core in
 R0, so that its pins face south, and buffer 1's row along the south edge,
 mirrored (MX), so that its pins face north. The two rows take 1,253 um of a
-core about 2,700 um high, which leaves a spine of about 1,450 um for the
-logic. The die adds about 360 um on each side for the pad ring and seal ring.
+core 2,877 um high, which leaves a spine of about 1,620 um for the logic.
+The die adds 360 um on each side for the pad ring and seal ring.
 
 The logic follows the data from west to east: ``rx_port`` beside the west
 pads, then ``deint_writer`` and the two 256x64 macros with their pins facing a
@@ -455,10 +455,16 @@ the register file lie below the north row's middle gap, where the north pads
 enter, and the test pins enter through the south row's gaps.
 
 Area budget
-   The macros take 10 x 491,634 + 2 x 93,181 um2 = 5.10 mm2 of a core of
-   about 11.5 mm2. The logic is planned at 31,000 cells, about 0.7 mm2 with
-   scan and the clock tree. The final outline follows from a core
-   utilization of 52% once the RTL is frozen.
+   The macros take 10 x 491,634 + 2 x 93,181 um2 = 5.10 mm2. The logic was
+   planned at 31,000 cells, about 0.7 mm2 with scan and the clock tree. The
+   frozen netlist has 77,014 standard cells after the scan flops are swapped
+   in, with 1.252 mm2 of cell area, so cells and macros take 6.355 mm2.
+
+   At 52% core utilization the core is 6.355 / 0.52 = 12.22 mm2. The macro
+   rows fix its width at 4,250 um, so it is 2,877 um high (51.97%). With the
+   360 um pad ring on each side the die is 4,970 x 3,597 um, or 17.88 mm2.
+   Clock tree, repair, spare and decap cells add to the placed area, so the
+   routed core reads a few points above 52%.
 
 Power
    The core ring and grid are on TopMetal1 (vertical) and TopMetal2

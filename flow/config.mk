@@ -28,10 +28,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Outline, in um
 # The core width holds a row of five 2048x64 macros with 40 um gaps and at
-# least 60 um to each side. Both sizes are set again from 52% utilization
-# once the netlist is frozen.
+# least 60 um to each side. The height gives 52% utilization to the frozen
+# netlist with its scan flops (doc/plan.rst).
 CORE_WIDTH = 4250
-CORE_HEIGHT = 2700
+CORE_HEIGHT = 2877
 PAD_RING = 360
 export DIE_AREA := 0 0 $(shell awk "BEGIN { print $(CORE_WIDTH) + 2 * $(PAD_RING) }") $(shell awk "BEGIN { print $(CORE_HEIGHT) + 2 * $(PAD_RING) }")
 export CORE_AREA := $(PAD_RING) $(PAD_RING) $(shell awk "BEGIN { print $(CORE_WIDTH) + $(PAD_RING) }") $(shell awk "BEGIN { print $(CORE_HEIGHT) + $(PAD_RING) }")
