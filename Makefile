@@ -24,5 +24,13 @@ coverage:
 check-scripts:
 	cd $(REPO) && FINAL_DEF=$(FINAL_DEF) PYTHONDONTWRITEBYTECODE=1 python3 -m unittest tests.scripts.test_check_floorplan -v
 
+# The chip from a clean checkout: the layout to the GDS with its clock and
+# floorplan checks, the gate-level simulations, the floorplan check's fault
+# tests and the whole sign-off run
+.PHONY: signoff
+signoff: signoff-layout
+	$(MAKE) --no-print-directory -f $(REPO)/Makefile gatesim check-scripts
+	cd $(REPO) && signoff run signoff/sumo_topaz.toml --out build/signoff/sumo_topaz
+
 # Everything that CI runs
 ci: unit bench-signoff coverage mutants ci-flow
