@@ -183,7 +183,7 @@ reason = "into 0.66 pF the 4 mA pad's slew is 1.23 ns at the slow corner, just a
 
 # Registers clocked apart for pin timing
 [[timing.offset]]
-name = ["u_core.u_regfile.irq*", "u_core.u_mbist.fail*", "u_core.u_spi.spi_miso*", "u_core.u_decode.u_bis.map_hold[57]*", "u_core.u_decode.u_bis.arriving_window[2][3]*", "u_core.u_mbist.run_end*", "u_core.u_mbist.entry_bits[2][40]*"]
+name = ["u_core.u_regfile.irq*", "u_core.u_mbist.fail*", "u_core.u_spi.spi_miso*", "u_core.u_decode.u_bis.small_wdata[57]*", "u_core.u_decode.u_writeback.bank_addr[10]*", "u_core.u_decode.u_writeback.bank_addr[43]*", "u_core.u_mbist.entry_bits[3][49]*"]
 reason = "each drives a 4 mA pad, which takes 2.6 ns into its board load at the slow corner; the register stands beside its pad on a clock branch of its own, 1.2 to 2.3 ns ahead of the core tree, to meet the output budget (the last four end the scan chains)"
 
 # Lockup latches of the scan chains
@@ -191,3 +191,54 @@ reason = "each drives a 4 mA pad, which takes 2.6 ns into its board load at the 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a scan chain that passes from one clock domain to another takes a lockup latch (sg13g2_dllrq_1) at the crossing, so that shift hold holds"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo.write_gray"]
+reason = "the input FIFO's write pointer is Gray-coded, so one bit changes a write; u_write_sync brings it into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.read_toggle", "u_core.u_spi.write_toggle"]
+reason = "each SPI request is a toggle, which the register file's u_toggle_sync brings into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fifo.storage"]
+reason = "a FIFO word is read only after the synchronized write pointer shows it written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.address", "u_core.u_spi.write_data"]
+reason = "the SPI side holds them from their toggle to the next frame, and the register file takes them on the synchronized toggle's edge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_regfile.spi_read_data"]
+to = ["u_core.u_spi.spi_miso"]
+reason = "loaded on the synchronized read toggle and held to the end of the frame; the SPI side shifts it out from bit 16, at least seven SPI periods after the toggle, and the bench's register reads check every bit"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+reason = "the SPI logic has no synchronizer because spi_sck runs only inside a frame, so the release of rst_n meets no spi_sck edge; the bench's pin reset run cuts a frame with rst_n and then takes the next frame whole"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through u_core_reset and u_rx_reset; test_mode, which bypasses them, is held low"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["mbist"]
+reason = "the netlist's reset structure is the same as in func, where it is checked; in mbist mode the register file holds the input path and decoder in their soft resets, so their pipeline flops see constant data and their reset pins alone and read as reset chains"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.rx_clear"]
+reason = "the rx soft reset, registered on core_clk, clears u_rx_reset asynchronously and is released through it"
