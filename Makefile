@@ -6,6 +6,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 include tools/gatesim.mk
+include tools/views.mk
 
 # Testbench runs through the sign-off command's function checks
 bench-signoff:
