@@ -27,10 +27,10 @@ check-scripts:
 
 # The chip from a clean checkout: the layout to the GDS with its clock and
 # floorplan checks, the gate-level simulations, the floorplan check's fault
-# tests and the whole sign-off run
+# tests, the hand-off views and the whole sign-off run
 .PHONY: signoff
 signoff: signoff-layout
-	$(MAKE) --no-print-directory -f $(REPO)/Makefile gatesim check-scripts
+	$(MAKE) --no-print-directory -f $(REPO)/Makefile gatesim check-scripts views
 	cd $(REPO) && signoff run signoff/sumo_topaz.toml --out build/signoff/sumo_topaz
 
 # Everything that CI runs
