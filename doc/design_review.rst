@@ -133,8 +133,11 @@ run that shows the fix. Bench runs are named by their plusargs (see
        Liberty is characterized at -55 C while the kit's fast corner is
        -40 C.
      - minor
-     - Text corrected. The fast corner's SRAM view is checked at sign-off.
-     - sign-off configuration
+     - Text corrected. Sign-off's fast corner (1.32 V, -40 C) reads the
+       SRAMs' only fast view, ``fast_1p32V_m55C``, with one unit of
+       ``max_capacitance`` corrected in its run-time copy. The 15 C between
+       the two is left as it is.
+     - ``runs/signoff_whole.rst``
    * - C1
      - With 31 erasures and one more error, iteration 32 gives a locator of
        degree 32 whose extra root depends on the error value. For most
