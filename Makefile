@@ -31,7 +31,7 @@ check-scripts:
 .PHONY: signoff
 signoff: signoff-layout
 	$(MAKE) --no-print-directory -f $(REPO)/Makefile gatesim check-scripts views
-	cd $(REPO) && signoff run signoff/sumo_topaz.toml --out build/signoff/sumo_topaz
+	cd $(REPO) && signoff run signoff/sumo_topaz.toml -j 2 --out build/signoff/sumo_topaz
 
 # Everything that CI runs
 ci: unit bench-signoff coverage mutants ci-flow
