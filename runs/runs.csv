@@ -15,3 +15,8 @@ mutants_first,RTL mutants,463b338,2,,,,,,,,,27 of 30 and 16 of 20 mutants caught
 route_miso,sign-off slack,463b338,2,,,56,0.22,0.00,-0.14,0,0,spi_miso register beside spi_sck; setup met in every mode; shift hold misses from scan_in and rx_data
 route_final,sign-off slack,463b338,2,80526,6399576,56,0.22,0.00,-0.14,0,0,final layout; func and mbist met at both corners; one shift hold miss at the rx chain head
 signoff_first,whole sign-off (partial),463b338,2,,,,,,,,,lock design size bench antenna coverage placement mutants pass; netlist checks stopped on a cell and net of one name (fixed); later checks still running when recorded
+layout_trial,sign-off slack,709c674,2,,,56,0.27,0.00,-0.30,0,0,trial outline rebuilt; one delay cell at each chain head was rebuffered away; shift hold -0.30 ns from scan_in[1]; electrical passes
+crossings_first,crossings,709c674,2,,,56,,,,,,three crossing runs; rst_n reached every reset pin through a consensus term of the reset bypass; kit mux instantiated
+layout_52,detailed route,c332ba2,2,,,52.8,0.22,0.00,0.08,0,0,52% outline 4250 x 2877 um core; two delay cells at each chain head; chain ends with resets; 224 spare groups within 207.3 um; decap 3.50%
+signoff_whole,whole sign-off (stopped),c332ba2,2,69990,,52.8,,,,0,,every check that reported passed; the sign-off process ran out of memory beside the DRC decks; drc and lvs not reported
+signoff_rest,sign-off without decks,c332ba2,2,69990,,52.8,0.22,0.00,0.08,0,0,slack power ir grid rtl electrical pass; routing top_layer fails on the TopMetal2 bond pad ports; clocks port_skew 2.34 ns in shift
