@@ -7,6 +7,13 @@ This layout was built by ``make signoff-layout`` (with the build folder
 frozen netlist, 4,250 x 2,877 um of core (``doc/plan.rst``), and the one
 that the whole sign-off run of ``signoff_whole.rst`` read.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit c332ba2, the last change that a report called
+for (the reset bypass of ``crossings_first.rst``). A later RTL change needs
+a reason from a report, a review or a failing test.
+
 Changes
 -------
 
