@@ -53,6 +53,8 @@ $(eval $(call content-stamp,scan,flow/scan_chains.tcl))
 $(eval $(call content-stamp,clock_tree,flow/clock_prepare.tcl flow/clock_branches.tcl))
 $(eval $(call content-stamp,global_route,flow/spare_cells.tcl flow/routing_layers.tcl))
 $(eval $(call content-stamp,detail_route,flow/decap.tcl))
+$(eval $(call content-stamp,metal_fill,flow/fill_rules.py))
+$(eval $(call content-stamp,device_fill,flow/fill_devices.py))
 
 .PHONY: FORCE
 FORCE:
@@ -114,8 +116,13 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/detail_route.md5
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# Metal fill, with the chip's Metal2 rule on the platform's rules
+FILL_RULES := $(FLOW_BUILD)/fill.json
+$(FILL_RULES): $(STAMPS)/metal_fill.md5
+	cd $(REPO) && python3 flow/fill_rules.py $(KIT)/fill.json $@
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(FILL_RULES)
+	$(ORFS) FILL_CONFIG=$(FILL_RULES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # Seal ring at the die edge, from the kit's generator
 SEAL_RING := $(FLOW_BUILD)/sealring.gds
@@ -131,7 +138,7 @@ $(SEAL_RING): $(RESULTS)/6_final.def
 
 # Final GDS with the cells, macros, pads, fill and seal ring
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(SEAL_RING)
-	$(ORFS) SEAL_GDS=$(SEAL_RING) do-gds
+	$(ORFS) FILL_CONFIG=$(FILL_RULES) SEAL_GDS=$(SEAL_RING) do-gds
 
 # Placed views: DEF for sign-off, timing and a picture
 $(GP_DEF): $(RESULTS)/3_3_place_gp.odb
@@ -159,8 +166,13 @@ FINAL_GDS := $(FLOW_BUILD)/results/final.gds
 $(FINAL_DEF): $(RESULTS)/6_final.def
 	cp $< $@
 
-$(FINAL_GDS): $(RESULTS)/6_final.gds
-	cp $< $@
+# Activ and GatPoly fill go into the GDS alone, outside every cell
+$(FINAL_GDS): $(RESULTS)/6_final.gds $(STAMPS)/device_fill.md5
+	cd $(REPO) && env PDK_ROOT=$(PDK_ROOT) klayout -zz -r flow/fill_devices.py -rd input=$< -rd output=$@.new \
+		-rd report=$(FLOW_BUILD)/fill_devices.rpt > $(FLOW_BUILD)/fill_devices.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/fill_devices.log; exit 1)
+	grep "filler added" $(FLOW_BUILD)/fill_devices.rpt
+	mv $@.new $@
 
 # The sign-off session reads a database of OpenROAD's own, since it cannot
 # read the layout tool's, and the DEF alone lacks the pads' LEF
