@@ -339,26 +339,33 @@ def main():
         check(sum(lengths) == len(scan), f"chains hold {sum(lengths)} of {len(scan)} scan flops, with {lockups} lockup latches")
         check(max(lengths) - min(lengths) <= 1, f"chains balanced ({', '.join(map(str, lengths))})")
 
-    # Scan enable tree
+    # Scan enable tree: every scan flop's SCE must follow scan_en through
+    # buffers and an even number of inverters, so that SCE is 1 on every flop
+    # while scan_en is 1 (the shift mode's hold exception on the D pins rests
+    # on this)
     enable = net_of.get(("pad_scan_en", "p2c"))
-    reached, buffers, widest, level, depth = 0, 0, 0, [enable], 0
+    reached, inverted, buffers, widest, level, depth = 0, 0, 0, 0, [(enable, 0)], 0
     while level:
         following = []
-        for net in level:
+        for net, parity in level:
             loads = [(instance, pin) for instance, pin in pins_of.get(net, []) if pin not in OUTPUT_PINS]
             widest = max(widest, len(loads))
             for instance, pin in loads:
                 master = components.get(instance, {}).get("master", "")
                 if pin == "SCE" and master.startswith("sg13g2_sdf"):
                     reached += 1
+                    inverted += parity
                 elif pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv")):
                     buffers += 1
-                    following.append(net_of.get((instance, "Y" if "inv" in master else "X")))
-        level = [net for net in following if net]
+                    flips = master.startswith("sg13g2_inv")
+                    following.append((net_of.get((instance, "Y" if flips else "X")), parity ^ flips))
+        level = [(net, parity) for net, parity in following if net]
         depth += bool(level)
     check(reached == len(scan) and widest <= 8,
-          f"scan_en reaches {reached} of {len(scan)} scan enables through {buffers} buffers in {depth} levels, "
-          f"at most {widest} loads a net")
+          f"scan_en reaches {reached} of {len(scan)} scan enables through {buffers} buffers and inverters "
+          f"in {depth} levels, at most {widest} loads a net")
+    check(reached > 0 and inverted == 0,
+          f"scan_en reaches every scan enable uninverted ({inverted} of {reached} inverted)")
 
     # Spare cells
     print("Spare cells")

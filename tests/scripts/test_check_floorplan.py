@@ -74,14 +74,6 @@ class Faults:
                 edits[number] = ""
         return edits
 
-    def find_net_line(self, pattern, master=""):
-        expression = re.compile(pattern)
-        for number in range(self.layout["nets_start"], self.layout["nets_end"]):
-            for match in expression.finditer(self.lines[number]):
-                if not master or self.layout["components"].get(match.group(1), ("",))[0].startswith(master):
-                    return number, match
-        raise LookupError(f"no net matches {pattern} on {master or 'any cell'}")
-
     def pad_moved(self):
         number, match = self.placement("pad_rx_data3")
         _, east = self.placement("pad_out_clk")
@@ -121,6 +113,34 @@ class Faults:
         number, match = self.find_net_line(rf"\( (\S+) {pin} \)", "sg13g2_sdf")
         print(f"  disconnecting {match.group(0)}", flush=True)
         return {number: self.lines[number].replace(match.group(0), "", 1)}
+
+    def enable_inverted(self):
+        # Swap the buffer (or inverter) that drives some scan flops' SCE for the
+        # other kind, which inverts scan_en at those flops
+        for master, pin, other, other_pin in (("sg13g2_buf", "X", "sg13g2_inv_1", "Y"),
+                                              ("sg13g2_inv", "Y", "sg13g2_buf_1", "X")):
+            try:
+                number, match = self.find_net_line(rf"^\s*- \S+ (\( (?P<instance>\S+) {pin} \))(?=.*\$_\S* SCE \))",
+                                                   master)
+            except LookupError:
+                continue
+            driver = match.group("instance")
+            first = self.layout["components"][driver][1]
+            old_master = self.layout["components"][driver][0]
+            print(f"  {driver}: {old_master} becomes {other}", flush=True)
+            edits = {first: self.lines[first].replace(f" {old_master} ", f" {other} ", 1)}
+            edits[number] = self.text(edits, number).replace(match.group(1), f"( {driver} {other_pin} )", 1)
+            return edits
+        raise LookupError("no buffer or inverter drives a scan flop's SCE")
+
+    def find_net_line(self, pattern, master=""):
+        expression = re.compile(pattern)
+        for number in range(self.layout["nets_start"], self.layout["nets_end"]):
+            for match in expression.finditer(self.lines[number]):
+                instance = match.groupdict().get("instance") or (match.group(1) if match.re.groups else "")
+                if not master or self.layout["components"].get(instance, ("",))[0].startswith(master):
+                    return number, match
+        raise LookupError(f"no net matches {pattern} on {master or 'any cell'}")
 
     def chains_unstitched(self):
         source, output = self.find_net_line(r"\( pad_scan_out0 c2p \)")
@@ -165,6 +185,8 @@ CASES = [
      r"chain 0 runs from scan_in0 to scan_out0"),
     ("scan_enable_cut", "one scan enable disconnected", lambda faults: faults.pin_removed("SCE"),
      r"scan_en reaches \d+ of \d+ scan enables"),
+    ("scan_enable_inverted", "one scan enable driver of the other polarity", Faults.enable_inverted,
+     r"scan_en reaches every scan enable uninverted \(\d+ of \d+ inverted\)"),
     ("upper_layer", "a signal wire on TopMetal1", Faults.upper_layer,
      r"signal wires only on Metal1 to Metal5 \(.*TopMetal1"),
     ("wide_core", "rows twice as long", Faults.wide_core,
@@ -273,6 +295,9 @@ class CheckFloorplanTest(unittest.TestCase):
 
     def test_scan_enable_cut(self):
         self.caught("scan_enable_cut")
+
+    def test_scan_enable_inverted(self):
+        self.caught("scan_enable_inverted")
 
     def test_upper_layer(self):
         self.caught("upper_layer")
