@@ -390,6 +390,16 @@ Clocks, resets and modes
      - 40 ns
      - every flop
 
+In ``shift`` mode the tester drives one clock into the three clock pads.
+``constraints/shift.sdc`` names it once for each pad, with one waveform and
+no clock group, so that every path between the pads stays timed with the
+trees' real arrivals: ``scan_clk`` on ``core_clk``, ``scan_clk_rx`` on
+``rx_clk`` and ``scan_clk_spi`` on ``spi_sck``. Each port counts from the
+pad of its own interface. With one name on all three pads, the rx and SPI
+port registers, whose trees are shallow for the functional input timing,
+arrived 2.34 ns (slow corner) before that clock's mean arrival, which sits
+on the core tree, and sign-off's port skew failed (1.2 ns allowed).
+
 The three input clocks are mutually asynchronous. Setup uncertainty is
 0.33 ns and hold uncertainty 0.05 ns in every mode, with 5% on-chip
 variation.
