@@ -1,6 +1,9 @@
 # Sumo-Topaz sign-off configuration
 include = "signoff/sumo_topaz.limits.toml"
 design = "design.json"
+# The chip's 77,000 cells, 12 macros and 65 pads on a 17.9 mm2 die take the
+# decks over an hour: every time-out is doubled.
+patience = 2
 
 # The layout folder can point at a copy of the flow's results (-D layout=...)
 [vars]
@@ -24,6 +27,11 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+
+# The kit's extra rules are left out, as at a release of over 10,000 cells;
+# the main rules and the density rules run.
+[decks]
+extra_rules = false
 
 # Macros
 [[macro]]
