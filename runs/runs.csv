@@ -20,3 +20,5 @@ crossings_first,crossings,709c674,2,,,56,,,,,,three crossing runs; rst_n reached
 layout_52,detailed route,c332ba2,2,,,52.8,0.22,0.00,0.08,0,0,52% outline 4250 x 2877 um core; two delay cells at each chain head; chain ends with resets; 224 spare groups within 207.3 um; decap 3.50%
 signoff_whole,whole sign-off (stopped),c332ba2,2,69990,,52.8,,,,0,,every check that reported passed; the sign-off process ran out of memory beside the DRC decks; drc and lvs not reported
 signoff_rest,sign-off without decks,c332ba2,2,69990,,52.8,0.22,0.00,0.08,0,0,slack power ir grid rtl electrical pass; routing top_layer fails on the TopMetal2 bond pad ports; clocks port_skew 2.34 ns in shift
+layout_fill,GDS with fill,c332ba2,2,,,52.8,0.22,0.00,0.08,0,,routed netlist as layout_52; Metal2 fill with 2x1 and 1x1 um shapes; Activ and GatPoly fill in the GDS outside every cell (0.796 and 0.398 mm2)
+signoff_fill,sign-off without decks,c332ba2,2,69962,,52.8,0.22,0.00,0.08,0,,27 checks pass; routing top_layer open (pending); shift port skew 0.151 ns with one clock name a pad
