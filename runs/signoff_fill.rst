@@ -193,3 +193,25 @@ the global densities and was on the first 800 um window rule of Metal1
 (73 million Metal1 polygons), with the main and well decks and LVS still
 to come. It was stopped at 19:24 and started again with 12 cores
 (``--only drc,lvs -j 12 --out build/signoff/decks53j``).
+
+The second run held the GDS to the database from 19:24 to 20:31 (the
+sign-off process peaked at 23.5 GB), then started, all at once, the kit's
+density deck on one thread, its main rules in two tiled decks (front and
+back end) of two threads each, its well rules on one thread, and Magic's
+extraction for LVS. Sign-off gave the density deck one thread in both runs
+(``thr=1`` on its command line), so ``-j`` does not shorten it: it summed
+the Activ area in 8.5 minutes (6.6 in the first run) and reached the last
+Activ window rule, AFil.g3, at 21:09.
+
+The two main decks ended at 21:10 and 21:11, after 40 minutes. Their
+marker files, read before the ``drc`` check had reported::
+
+    front.lyrdb    0 markers
+    back.lyrdb   780 markers, all Pad.fR_M2 (431), Pad.fR_M3 to Pad.fR_TM1 (65 each)
+                 and Pad.fR_TM2 (89), in the top cell
+
+Pad.fR is the kit's bond pad against its I/O cell, which sign-off notes
+and does not count (``signoff help decks``). At 21:20 the density and well
+decks and the extraction were still running, and the ``drc`` and ``lvs``
+checks had not reported: DRC, LVS and density have no figure from
+sign-off yet.
