@@ -22,4 +22,4 @@ signoff_whole,whole sign-off (stopped),c332ba2,2,69990,,52.8,,,,0,,every check t
 signoff_rest,sign-off without decks,c332ba2,2,69990,,52.8,0.22,0.00,0.08,0,0,slack power ir grid rtl electrical pass; routing top_layer fails on the TopMetal2 bond pad ports; clocks port_skew 2.34 ns in shift
 layout_fill,GDS with fill,c332ba2,2,,,52.8,0.22,0.00,0.08,0,,routed netlist as layout_52; Metal2 fill with 2x1 and 1x1 um shapes; Activ and GatPoly fill in the GDS outside every cell (0.796 and 0.398 mm2)
 signoff_fill,sign-off without decks,c332ba2,2,69962,,52.8,0.22,0.00,0.08,0,,27 checks pass; routing top_layer open (pending); shift port skew 0.151 ns with one clock name a pad
-decks_fill,DRC and LVS (not reported),c332ba2,2,,,52.8,,,,,,main rule decks: no marker apart from 780 Pad.fR of the kit bond pads (not counted); density and well decks and LVS still running when recorded
+decks_fill,LVS pass; DRC not reported,c332ba2,2,,,52.8,,,,,,lvs 26 of 26; main and well decks: no marker apart from 780 Pad.fR of the kit bond pads (not counted); density deck still running when recorded

@@ -211,7 +211,17 @@ marker files, read before the ``drc`` check had reported::
                  and Pad.fR_TM2 (89), in the top cell
 
 Pad.fR is the kit's bond pad against its I/O cell, which sign-off notes
-and does not count (``signoff help decks``). At 21:20 the density and well
-decks and the extraction were still running, and the ``drc`` and ``lvs``
-checks had not reported: DRC, LVS and density have no figure from
-sign-off yet.
+and does not count (``signoff help decks``). The well deck ended at 21:32
+with an empty marker file (``wells.lyrdb``, 0 markers).
+
+The ``lvs`` check reported at 21:30, after 7,535 s::
+
+    PASS  lvs          26 of 26 items passed, 7535 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist,
+            RM_IHPSG13_1P_256x64_c2_bm_bist, bondpad_70x70, sg13g2_Corner, sg13g2_Filler1000, ...
+            sg13g2_IOPadVss (the kit's)
+
+At 21:42 the density deck was on the global Metal2 density, with the
+800 um window rules of Metal1 to Metal5 still to come, and the ``drc``
+check, which waits for it, had not reported: DRC and density have no
+figure from sign-off yet.
