@@ -1,7 +1,7 @@
-# Activ and GatPoly fill for the final GDS.
+# Activ, GatPoly, Metal1 and Metal2 fill for the final GDS.
 #
-# The router's database carries the metal fill; the device layers are filled
-# here, in the GDS alone, as shapes of the design's top cell. Fill stands only
+# The router's database carries the metal fill of the core; the device layers
+# are filled here, in the GDS alone, as shapes of the design's top cell. Fill stands only
 # where no cell does: every instance of the top cell (standard cells, fillers,
 # macros, pads, bond pads and vias) keeps it out by the widest spacing that the
 # kit's filler rules ask of device shapes (1.5 um, AFil.i), and it stays inside
@@ -14,6 +14,15 @@
 # 0.5 um inside its tile, so shapes of two tiles stand 1.0 um apart. Rule
 # values are read from the kit's rule file at run time, and each tile is held
 # to AFil.a, AFil.a1, AFil.b, GFil.a, GFil.b and GFil.c before it is used.
+#
+# Metal1 and Metal2 fill goes into the same bands, where the router put none:
+# the pads hold 0-6% Metal2 over their 200 um depth, so that the 800 um
+# windows along the pad rows came to 19-26% Metal2 (MFil.h: at least 25%).
+# A metal square keeps 1.0 um from every instance of the top cell and 0.6 um
+# from any metal of its layer, fill included (MFil.c: 0.42 um): 4.0 um squares
+# on a 5.0 um pitch first, then 2.0 um squares on a 3.0 um pitch, held to the
+# rule file's MFil.a1 (2.0 um), MFil.a2 and MFil.b (0.6 um). Metal3 to Metal5 are left to the router's fill, since the pads
+# already hold about 80% of them.
 #
 # Usage: klayout -zz -r flow/fill_devices.py -rd input=IN.gds -rd output=OUT.gds
 #        [-rd report=FILL.rpt]
@@ -42,6 +51,13 @@ TILES = [
 ]
 SHAPE_SPACE = 1.0
 SEAL_CLEARANCE = 2.0
+
+# Metal fill: (name, drawn layer, filler layer), and (pitch, square) in um
+METALS = [("Metal1", (8, 0), (8, 22)), ("Metal2", (10, 0), (10, 22))]
+METAL_EXTRA = [2, 25]  # pin and text datatypes, also kept clear
+METAL_TILES = [(5.0, 4.0), (3.0, 2.0)]
+METAL_INSTANCE_CLEARANCE = 1.0
+METAL_CLEARANCE = 0.6
 
 
 def fail(message):
@@ -80,6 +96,21 @@ def check_tile(r, tile):
     for name, ok in checks:
         if not ok:
             fail("fill tile %.1f x %.1f breaks %s" % (width, height, name))
+
+
+def check_metal_tiles(r):
+    """A metal square must keep the kit's filler widths and spaces."""
+    eps = 1e-6
+    for pitch, square in METAL_TILES:
+        checks = [
+            ("MFil.a1 min width", square >= r["MFil_a1"] - eps),
+            ("MFil.a2 max width", square <= r["MFil_a2"] + eps),
+            ("MFil.b space", pitch - square >= r["MFil_b"] - eps),
+            ("MFil.c space", METAL_CLEARANCE >= r["MFil_c"] - eps),
+        ]
+        for name, ok in checks:
+            if not ok:
+                fail("metal fill square %.1f um on %.1f um breaks %s" % (square, pitch, name))
 
 
 def main():
@@ -145,6 +176,7 @@ def main():
         count += 1
     if count == 0:
         fail("no instances in " + top.name)
+    instance_boxes = keepout.merged()
     for pair in DEVICE_LAYERS:
         keepout.insert(top.shapes(layer(pair)))
     for pair in NOFILL:
@@ -183,6 +215,49 @@ def main():
     if sum(n for _, _, n in placed) == 0:
         fail("no fill tile fits")
 
+    # Metal squares, layer by layer, clear of every instance and of the
+    # layer's own shapes in the band (wires, vias, the router's fill and the
+    # seal ring), as the recursive search over the band delivers them
+    check_metal_tiles(r)
+    zone = (inner - instance_boxes.sized(um(METAL_INSTANCE_CLEARANCE))).merged()
+    metal_lines = []
+    for name, drawn, filler in METALS:
+        blockers = db.Region()
+        for datatype in [drawn[1], filler[1]] + METAL_EXTRA:
+            index = layout.find_layer(drawn[0], datatype)
+            if index is None:
+                continue
+            blockers.insert(db.RecursiveShapeIterator(layout, top, index, zone, False))
+        free = (zone - blockers.merged().sized(um(METAL_CLEARANCE))).merged()
+        shapes = top.shapes(layer(filler))
+        left = free
+        area = 0.0
+        counts = []
+        for pitch, square in METAL_TILES:
+            tile = layout.create_cell("sumo_topaz_metal_fill_tile")
+            holder = layout.create_cell("sumo_topaz_metal_fill_holder")
+            footprint = db.Box(0, 0, um(pitch), um(pitch))
+            margin = (pitch - square) / 2.0
+            remaining = db.Region()
+            holder.fill_region(left, tile.cell_index(), footprint, db.Point(0, 0), remaining,
+                               db.Vector(0, 0), None)
+            placed_squares = 0
+            for inst in holder.each_inst():
+                for t in inst.cell_inst.each_trans():
+                    shapes.insert(db.Box(um(margin), um(margin), um(margin + square),
+                                         um(margin + square)).transformed(t))
+                    placed_squares += 1
+            layout.delete_cell(holder.cell_index())
+            layout.delete_cell(tile.cell_index())
+            counts.append((pitch, square, placed_squares))
+            area += placed_squares * square * square
+            left = remaining
+        if sum(n for _, _, n in counts) == 0:
+            fail("no %s fill square fits" % name)
+        metal_lines.append("%s:filler added: %.4f mm2 in %.4f mm2 of free band (%s)" % (
+            name, area / 1e6, free.area() * dbu * dbu / 1e6,
+            ", ".join("%d of %.1f um" % (n, sq) for _, sq, n in counts)))
+
     die_area = die.width() * die.height() * dbu * dbu
     lines = [
         "top cell %s, die %.1f x %.1f um" % (top.name, die.width() * dbu, die.height() * dbu),
@@ -193,7 +268,7 @@ def main():
         "tiles: " + ", ".join("%d of %.1f x %.1f um" % (n, w, h) for w, h, n in placed),
         "Activ:filler added: %.4f mm2 (%.2f%% of the die)" % (activ_area / 1e6, 100 * activ_area / die_area),
         "GatPoly:filler added: %.4f mm2 (%.2f%% of the die)" % (poly_area / 1e6, 100 * poly_area / die_area),
-    ]
+    ] + metal_lines
     for line in lines:
         print("fill_devices: " + line)
     if report:
