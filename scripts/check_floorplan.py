@@ -167,11 +167,13 @@ def main():
             width, height = height, width
         return (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
 
-    # Utilization
+    # Utilization: logic, spares and macros in the core. Decap is left out
+    # with the fill cells, since it fills every free gap that takes one (for
+    # the kit's density rules) once routing starts.
     print("Utilization")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     inside = [name for name, part in components.items()
-              if part["place"] and not part["master"].startswith(NOT_LOGIC[:4] + ("sg13g2_fill_",))]
+              if part["place"] and not part["master"].startswith(NOT_LOGIC)]
     area = sum(sizes[components[name]["master"]][0] * sizes[components[name]["master"]][1] for name in inside)
     utilization = 100.0 * area / core_area
     print(f"  core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, die {die[2]:.1f} x {die[3]:.1f} um")

@@ -175,7 +175,9 @@ CASES = [
      r"every cell within 250 um of a spare group"),
     ("spares_removed", "every spare group deleted", lambda faults: faults.spare_groups(0),
      r"spare groups placed"),
-    ("decap_thinned", "nine in ten decap cells deleted", lambda faults: faults.decap_cells(10),
+    # Decap fills the free sites (about 400% of the logic's area), so the
+    # thinned layout keeps one decap cell in a thousand
+    ("decap_thinned", "999 in 1,000 decap cells deleted", lambda faults: faults.decap_cells(1000),
      r"decap \d+ um2 is \d+\.\d+% of \d+ um2 of standard cells, at least 3%"),
     ("decap_removed", "every decap cell deleted", lambda faults: faults.decap_cells(0),
      r"decap 0 um2 is 0\.00% of"),
