@@ -473,8 +473,10 @@ Area budget
    At 52% core utilization the core is 6.355 / 0.52 = 12.22 mm2. The macro
    rows fix its width at 4,250 um, so it is 2,877 um high (51.97%). With the
    360 um pad ring on each side the die is 4,970 x 3,597 um, or 17.88 mm2.
-   Clock tree, repair, spare and decap cells add to the placed area, so the
-   routed core reads a few points above 52%.
+   Clock tree, repair and spare cells add to the placed area, so the routed
+   core reads a little above 52%. Decap then fills every free gap that
+   takes a decap cell, for the kit's Activ and Metal1 density rules, and
+   counts as fill in this figure (decap covers 76.8% of the row area).
 
 Power
    The core ring and grid are on TopMetal1 (vertical) and TopMetal2
