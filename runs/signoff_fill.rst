@@ -41,6 +41,10 @@ is the judge of these rules. Against the kit's global minimums:
      - 37.3%, 39.7%, 42.1%, 41.9%, 40.7%, 38.6%
      - unchanged
 
+These sums did not merge overlapping shapes, and stood too high: merged,
+the same layout reads Activ 33.9% and Metal1 28.4%, under their minimums
+(``density_decap.rst``).
+
 Changes:
 
 Metal2 fill
