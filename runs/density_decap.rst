@@ -214,7 +214,9 @@ than 4 GB was free, so that the decks run would live.
    Passed: lock, design, size, structure, placement (3 of 3), antenna,
    crossings (13 of 13), equiv, bench (10 of 10), coverage, parasitics,
    electrical (28 of 28), slack (57 of 57), corners (15 of 15), power,
-   grid (11 of 11), macros (11 of 11). Worst slacks, from the run's
+   grid (11 of 11), macros (11 of 11), and, once the timing sessions
+   ended, clocks (33 of 33), sdc (31 of 31), constrained (26 of 26) and
+   exceptions (3 of 3). Worst slacks, from the run's
    ``timing/*/*/setup.rpt`` and ``hold.rpt``: setup +0.2212 ns, hold
    +0.0767 ns, as on ``build/snap53``. Power, summed from the run's
    ``power/instances.tsv``: 67.339 mW (internal 41.673, switching 25.308,
@@ -222,23 +224,21 @@ than 4 GB was free, so that the decks run would live.
    67.016 mW on ``build/snap53``.
 
    The ``routing`` check, whose rule check runs the router's checker over
-   six tiles, took 30, 19, 45 and 37 minutes on the first four (1 to 4
+   six tiles, took 30, 19, 45, 37 and 29 minutes on the first five (1 to 4
    minutes each on ``build/snap53``): the decap cells put Metal1 shapes in
-   every tile. It was on its fifth tile when this record was written, with
-   ir, clocks, mutants, rtl, gatesim, sdc, constrained, exceptions, goals
-   and faults still queued behind it, and the session's end stopped it.
+   every tile. It was on its sixth tile when this record was written, with
+   ir, mutants, rtl, gatesim, goals and faults still queued behind it, and
+   the session's end stopped it.
 
 ``rest54c`` (``--only ir,clocks,macros,grid,gatesim,mutants,rtl,goals,faults -j 3``, from 02:35)
    Started beside ``rest54b``, whose ``routing`` check held every other
    check behind it.
    Passed: grid, clocks (33 of 33), macros (11 of 11), ir (2 of 2, limit
-   1.6%). gatesim, mutants, rtl, goals and faults had not reported when the
-   session's end stopped it.
+   1.6%), gatesim (10 of 10), rtl (7 of 7). mutants, goals and faults had
+   not reported when the session's end stopped it.
 
-Not reported on ``build/snap54``: ``routing``, ``gatesim``, ``mutants``,
-``rtl``, ``sdc``, ``constrained``, ``exceptions``, ``goals`` and
+Not reported on ``build/snap54``: ``routing``, ``mutants``, ``goals`` and
 ``faults``. The RTL, the testbench and the constraints are those of
-``signoff_fill.rst``, and the routed netlist is the same file, so all but
-``routing`` read the same inputs as there, where they passed; they were
-not run again here. ``routing`` reads the routed layout, which the decap
+``signoff_fill.rst``, so the last three read the same inputs as there,
+where they passed; they were not run again here. ``routing`` reads the routed layout, which the decap
 cells changed, and is still to be judged on it.
