@@ -228,17 +228,20 @@ than 4 GB was free, so that the decks run would live.
    minutes each on ``build/snap53``): the decap cells put Metal1 shapes in
    every tile. It was on its sixth tile when this record was written, with
    ir, mutants, rtl, gatesim, goals and faults still queued behind it, and
-   the session's end stopped it.
+   the session's end stopped it; ``rest54c`` ran all of these but goals.
 
 ``rest54c`` (``--only ir,clocks,macros,grid,gatesim,mutants,rtl,goals,faults -j 3``, from 02:35)
    Started beside ``rest54b``, whose ``routing`` check held every other
    check behind it.
    Passed: grid, clocks (33 of 33), macros (11 of 11), ir (2 of 2, limit
-   1.6%), gatesim (10 of 10), rtl (7 of 7). mutants, goals and faults had
-   not reported when the session's end stopped it.
+   1.6%), gatesim (10 of 10), rtl (7 of 7), mutants (2 of 2), faults (5 of
+   5). ``goals`` ended in ERROR, 0 of 3: it reads the bench's figures from
+   its own run, and this run's ``--only`` list left ``bench`` out (``this
+   run measured no figure bench_user_mbps``), a fault of the run's make-up
+   and no figure of the chip. Verdict of the run: SIGNOFF FAIL on that
+   error alone.
 
-Not reported on ``build/snap54``: ``routing``, ``mutants``, ``goals`` and
-``faults``. The RTL, the testbench and the constraints are those of
-``signoff_fill.rst``, so the last three read the same inputs as there,
-where they passed; they were not run again here. ``routing`` reads the routed layout, which the decap
+Not judged on ``build/snap54``: ``routing`` and ``goals``, both queued in
+``rest54b``. ``bench`` passed there (10 of 10) on the same RTL and
+testbench as in ``signoff_fill.rst``, where ``goals`` passed. ``routing`` reads the routed layout, which the decap
 cells changed, and is still to be judged on it.
