@@ -12,9 +12,9 @@ SIM := $(SIMULATOR) sim --timescale 1ns/1ps -D FUNCTIONAL --threads $(SIM_THREAD
 
 export SIM_RUN := $(SIMULATOR) sim --timescale 1ps/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
-.PHONY: unit unit-stream unit-decoder unit-control mbist-test model-test
+.PHONY: unit unit-stream unit-decoder unit-control mbist-test model-test bench-sim
 
-unit: model-test unit-stream unit-decoder unit-control mbist-test
+unit: model-test unit-stream unit-decoder unit-control mbist-test bench-sim
 
 # Reference model and its cases
 model-test:
@@ -47,3 +47,24 @@ mbist-test:
 	@tail -2 $(SIM_BUILD)/mbist.log
 	cd $(REPO) && if $(SIM) -f tests/mbist/mbist_tb.f $(CELL_MODELS) --top mbist_tb +hide_fault=1 > $(SIM_BUILD)/mbist_hidden.log 2>&1; then \
 		echo "MBIST test passed with a hidden fault"; exit 1; else echo "MBIST test fails with a hidden fault, as it must"; fi
+
+# The testbench's runs in the four-state simulator, with the RTL's assertions
+# The sign-off bench runs them two-state and without assertions, so an
+# unknown or a broken assertion shows only here. Each run takes its options
+# from design.json; BENCH_RUNS picks some by their index there.
+BENCH_RUNS := 0 1 2 3 4
+BENCH_FILES := -f rtl/files.f tests/models/sg13g2_io_pads.v tb/tb_sumo_topaz.sv $(SRAM_MODELS) $(CELL_MODELS)
+bench-sim:
+	@mkdir -p $(SIM_BUILD)
+	@cd $(REPO) && for run in $(BENCH_RUNS); do \
+		args=$$(python3 -c "import json, sys; print(json.load(open('design.json'))['bench']['plusargs'][int(sys.argv[1])])" $$run) \
+			|| { echo "design.json has no testbench run $$run"; exit 1; }; \
+		log=$(SIM_BUILD)/bench_$$run.log; \
+		if $(SIM) $(BENCH_FILES) --top tb_sumo_topaz $$args > $$log 2>&1 && tail -1 $$log | grep -q "^BENCH PASS$$"; then \
+			echo "Testbench run $$run passed: $$args"; \
+		else \
+			sed -n 's/^ERROR: \([^ ]*\): \[ProcAssertFail\].*/assertion failed at \1/p' $$log | sort | uniq -c; \
+			grep -E "^(ERROR|BENCH)" $$log | grep -v ProcAssertFail | head -5; \
+			echo "Testbench run $$run failed: $$args"; exit 1; \
+		fi; \
+	done
