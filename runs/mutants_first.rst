@@ -82,9 +82,10 @@ Survivors
    * - 98
      - ``cluster_buffer.sv:103``, buffer 1's write enable taken in every mode
      - no legal input shows it
-   * - 0
+      * - 0
      - ``kes.sv:104``, the solver's ``busy`` flag without its reset
-     - no output shows it
+     - fault ``kes_busy_reset``, caught by ``make bench-sim``; no output
+       shows it
 
 Test mode reset (12)
    The interface specification says that in test mode the reset
@@ -138,8 +139,20 @@ Solver busy flag (0)
    solver runs 64 empty steps in slot 0 of the next decode. The first start
    comes at slot 1 and loads every register that those steps touched, so no
    output changes. The assertion in ``decode_ctrl`` that the solver is idle
-   at every slot boundary would see it, but the mutants check leaves
-   assertions out.
+   at every slot boundary sees it, but the mutants check leaves
+   assertions out and runs two-state.
+
+   ``make bench-sim`` runs the five testbench runs in the four-state
+   simulator with the RTL's assertions. The mutant, planted as
+   ``tests/faults/kes_busy_reset.patch`` (the reset branch no longer clears
+   ``busy``), fails run 1: ``busy`` is unknown from power-on, and the
+   assertion at ``decode_ctrl.sv:527`` fails at the first slot boundary of
+   the first decode (``2 assertion failed at rtl/decode_ctrl.sv:527``).
+   The outputs still match, and the bench itself prints ``BENCH PASS``.
+   ``signoff run signoff/sumo_topaz.toml --only faults`` passes 6 of 6 with
+   it (18 s). The case argued above, ``busy`` left set by ``rst_n`` during
+   a key-equation run, was not made to happen: the failure comes from the
+   unknown start state.
 
 Coverage
 --------
@@ -158,7 +171,7 @@ added.
 Not checked
 -----------
 
-Survivors 0 and 98 still count against the bars, and so do the five
-mutants that only the unit tests catch, since the check runs only the
-testbench. Nothing was run to confirm that the assertion in ``decode_ctrl``
-fires for survivor 0. The uncovered places above were not addressed.
+Survivors 0 and 98 still count against the bars, and so do the six
+mutants that only the project's own tests catch, since the check runs only
+the testbench, two-state and without assertions. The uncovered places above
+were not addressed.

@@ -180,6 +180,12 @@ patch = "tests/faults/regfile_log_pop.patch"
 command = "make unit-control"
 says = "log popped 16 times by accesses other than a LOG_POP write"
 
+[[fault]]
+name = "kes_busy_reset"
+patch = "tests/faults/kes_busy_reset.patch"
+command = "make bench-sim BENCH_RUNS=1"
+says = "assertion failed at rtl/decode_ctrl.sv:527"
+
 # Pad pins held to the pads' tables
 [[timing.macro_pin]]
 name = ["pad_out_clk/pad", "pad_out_data*/pad", "pad_out_valid/pad", "pad_out_sof/pad", "pad_out_err/pad"]
