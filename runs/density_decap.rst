@@ -241,7 +241,7 @@ than 4 GB was free, so that the decks run would live.
    and no figure of the chip. Verdict of the run: SIGNOFF FAIL on that
    error alone.
 
-Not judged on ``build/snap54``: ``routing`` and ``goals``, both queued in
-``rest54b``. ``bench`` passed there (10 of 10) on the same RTL and
-testbench as in ``signoff_fill.rst``, where ``goals`` passed. ``routing`` reads the routed layout, which the decap
-cells changed, and is still to be judged on it.
+Not judged on ``build/snap54`` in these runs: ``routing`` and ``goals``,
+both queued in ``rest54b``. Both were then judged in the whole run of
+``signoff_final.rst``: ``routing`` open only on its pending ``top_layer``
+row, with 0 rule violations, and ``goals`` passing 3 of 3.

@@ -25,3 +25,4 @@ signoff_fill,sign-off without decks,c332ba2,2,69962,,52.8,0.22,0.00,0.08,0,,27 c
 decks_fill,LVS pass; DRC not reported,c332ba2,2,,,52.8,,,,,,lvs 26 of 26; main and well decks: no marker apart from 780 Pad.fR of the kit bond pads (not counted); density deck still running when recorded
 layout_decap,GDS with decap and fill,c332ba2,2,,,52.4,0.22,0.00,0.08,0,0,routed netlist as layout_fill; decap in every free gap (420315 cells; 76.8% of the rows); Metal3-5 router fill with 2x1 and 1x1 um shapes; Metal1 and Metal2 fill in the pad band in the GDS
 decks_decap,DRC and LVS pass,c332ba2,2,,,52.4,,,,,0,drc 0 violations with the density deck (Activ 39.94%; Metal1-5 42.4-48.8%; no window outside its limits); lvs 26 of 26; 780 Pad.fR markers of the kit bond pads not counted
+whole_decap,whole sign-off (OPEN),c332ba2,2,69962,,52.4,0.22,0.00,0.08,0,0,every check in one run (-j 6 with swap); 29 pass; routing open only on its pending top_layer row; drc 0 with the density deck; lvs 26 of 26; IR 0.96%; 67.34 mW

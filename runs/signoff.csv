@@ -12,8 +12,8 @@ sumo_topaz,hold_slack_ns,0.076662
 sumo_topaz,latency_spread_cycles,0
 sumo_topaz,max_delays_ns,11.11
 sumo_topaz,period_ns,11.11
-sumo_topaz,power_mw,67.0162
+sumo_topaz,power_mw,67.3395
 sumo_topaz,setup_slack_ns,0.221235
 sumo_topaz,synth_cells,69962
 sumo_topaz,timed_endpoints,74864
-sumo_topaz,wire_length_um,5.92302e+06
+sumo_topaz,wire_length_um,5.92303e+06
