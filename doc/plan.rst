@@ -473,6 +473,8 @@ Area budget
    At 52% core utilization the core is 6.355 / 0.52 = 12.22 mm2. The macro
    rows fix its width at 4,250 um, so it is 2,877 um high (51.97%). With the
    360 um pad ring on each side the die is 4,970 x 3,597 um, or 17.88 mm2.
+   This outline is a sign-off goal: the limits hold ``die_area_um2`` to at
+   most 17,880,000 um2.
    Clock tree, repair and spare cells add to the placed area, so the routed
    core reads a little above 52%. Decap then fills every free gap that
    takes a decap cell, for the kit's Activ and Metal1 density rules, and

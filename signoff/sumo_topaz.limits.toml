@@ -9,8 +9,11 @@ cells = 62000
 # 2% static drop at 1.25 times the peak workload is 1.6% at the peak workload.
 ir_drop_pct = 1.6
 
+# Signal wires stay on Metal1 to Metal5. The routing check counts ports as
+# well as wires, and the chip's ports are the bond pads on TopMetal2, so no
+# signal top layer is set here; the project's own layout check holds the
+# routed signal wires to Metal5.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -134,3 +137,9 @@ max = 48000
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline at 52% core utilization of the frozen netlist: a 4,250 x 2,877 um core
+# inside a 360 um pad and seal ring band, 4,970 x 3,597 um of die.
+[[goal]]
+figure = "die_area_um2"
+max = 17880000
