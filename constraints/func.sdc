@@ -51,7 +51,8 @@ set_output_delay -clock spi_sck -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # Status outputs, against core_clk
-set status_outputs [get_ports {irq mbist_fail scan_out[*]}]
+# The scan outputs are held low by test_mode here and get no budget.
+set status_outputs [get_ports {irq mbist_fail}]
 set_output_delay -clock core_clk -max 5.0 $status_outputs
 set_output_delay -clock core_clk -min 0.0 $status_outputs
 

@@ -195,11 +195,13 @@ foreach inst [$block getInsts] {
 }
 puts "Clock branches: [llength $output_delay_cells] delay cells ahead of each of $delayed output data pads"
 
-# Clock the registers of the 4 mA outputs early
+# Clock the registers of the 4 mA status outputs early
 # These pads take 2.6 ns into 0.66 pF at the slow corner, which with the
 # core tree's latency exceeds their output budgets. Each register moves
 # beside its pad and takes its clock from the clock pad's net through
-# repeaters of its own, ahead of the tree.
+# repeaters of its own, ahead of the tree. The scan outputs are held low
+# outside test mode and are timed only at the 25 MHz shift clock, so their
+# chain ends stay on the tree.
 proc clock_root {term} {
     set inverted 0
     set net [$term getNet]
@@ -222,7 +224,7 @@ proc clock_root {term} {
     return {}
 }
 set early 0
-foreach pad_name {pad_irq pad_mbist_fail pad_spi_miso pad_scan_out0 pad_scan_out1 pad_scan_out2 pad_scan_out3} {
+foreach pad_name {pad_irq pad_mbist_fail pad_spi_miso} {
     set pad_term [[$block findInst $pad_name] findITerm c2p]
     set net [$pad_term getNet]
     set flop {}

@@ -11,6 +11,10 @@ set tie_master sg13g2_tiehi
 set head_delay_master sg13g2_dlygate4sd3_1
 set head_delay_stages 2
 set clock_pads {pad_core_clk pad_rx_clk pad_spi_sck}
+# Each scan output passes through an AND gate with test_mode, so that the
+# scan output pads hold low outside test mode instead of toggling with
+# functional data
+set hold_master sg13g2_and2_1
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -91,8 +95,8 @@ proc is_first_stage {inst} {
     regexp {(sync|reset)[^.]*\.meta(\\?\[\d+\\?\])?(\$|$)} [$inst getName]
 }
 
-# A flop whose reset pin is tied has no known value after reset, so it must
-# not end a chain: its scan output pad would stay unknown in functional mode
+# A flop whose reset pin is tied has no known value after reset, so it does
+# not end a chain, which keeps the scan output known in test mode after reset
 proc has_reset {inst} {
     set reset [$inst findITerm RESET_B]
     if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
@@ -154,8 +158,8 @@ foreach strip $strips {
     }
 
     # End the chain on the ungated core flop nearest to its scan output pad,
-    # which the clock step can then clock early for the pad's budget. Flops
-    # beside the macros are left out, since their read paths have no time to give.
+    # to keep the wire to the pad short. Flops beside the macros are left
+    # out, since their read paths have no time to give.
     lassign [center [$block findInst pad_scan_out[llength $chains]]] pad_x pad_y
     set last_group [lindex $order end 1]
     set best -1
@@ -192,6 +196,12 @@ proc pad_net {pad_name pin_name net_name} {
         $term connect [odb::dbNet_create $block $net_name]
     }
     return [$term getNet]
+}
+
+# Find test_mode behind its pad
+set test_mode_net [[[$block findInst pad_test_mode] findITerm p2c] getNet]
+if {$test_mode_net eq "NULL"} {
+    utl::error FLW 33 "The test_mode pad drives no net."
 }
 
 # Stitch the chains, with a lockup latch where the clock domain changes
@@ -255,11 +265,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous_root $root
     }
 
-    # Drive the scan output pad from the chain's end, in place of its tie
+    # Drive the scan output pad from the chain's end through the test_mode
+    # gate, in place of its tie
+    lassign $previous end_inst end_x end_y
+    set gate [odb::dbInst_create $block [$db findMaster $hold_master] scan_out_hold_$chain]
+    $gate setLocation $end_x $end_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $test_mode_net
+    set gated_net [odb::dbNet_create $block scan_out_core_$chain]
+    [$gate findITerm X] connect $gated_net
     set output [[$block findInst pad_scan_out$chain] findITerm c2p]
     set old_net [$output getNet]
     $output disconnect
-    $output connect $previous_net
+    $output connect $gated_net
     if {$old_net ne "NULL"} {
         set loads 0
         foreach term [$old_net getITerms] {

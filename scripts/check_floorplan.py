@@ -316,8 +316,21 @@ def main():
 
         lengths = []
         lockups = 0
+        test_mode = net_of.get(("pad_test_mode", "p2c"))
         for chain in range(SCAN_CHAINS):
             element, inversions = previous(net_of.get((f"pad_scan_out{chain}", "c2p")))
+
+            # Pass the test_mode gate that holds the output low in functional mode
+            held = element is not None and components.get(element, {}).get("master", "").startswith("sg13g2_and2")
+            if held:
+                inputs = [previous(net_of.get((element, pin))) for pin in ("A", "B")]
+                gated_by = [index for index, (source, flips) in enumerate(inputs)
+                            if source == "pad_test_mode" and flips % 2 == 0]
+                held = len(gated_by) == 1
+            check(held, f"chain {chain} reaches scan_out{chain} through an AND gate with test_mode")
+            if held:
+                element, flipped = inputs[1 - gated_by[0]]
+                inversions += flipped
             last = element
             length = 0
             seen = set()

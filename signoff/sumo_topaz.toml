@@ -119,12 +119,6 @@ output_ns = [0.0, 5.0]
 load_ff = 660
 
 [[timing.port]]
-name = "scan_out*"
-modes = ["func", "mbist"]
-output_ns = [0.0, 5.0]
-load_ff = 660
-
-[[timing.port]]
 name = "spi_miso"
 modes = ["func", "mbist"]
 load_ff = 660
@@ -197,8 +191,8 @@ reason = "into 0.66 pF the 4 mA pad's slew is 1.23 ns at the slow corner, just a
 
 # Registers clocked apart for pin timing
 [[timing.offset]]
-name = ["u_core.u_regfile.irq*", "u_core.u_mbist.fail*", "u_core.u_spi.spi_miso*", "u_core.u_decode.u_bis.small_wdata[57]*", "u_core.u_decode.u_writeback.bank_addr[10]*", "u_core.u_decode.u_writeback.bank_addr[43]*", "u_core.u_mbist.entry_bits[3][49]*"]
-reason = "each drives a 4 mA pad, which takes 2.6 ns into its board load at the slow corner; the register stands beside its pad on a clock branch of its own, 1.2 to 2.3 ns ahead of the core tree, to meet the output budget (the last four end the scan chains)"
+name = ["u_core.u_regfile.irq*", "u_core.u_mbist.fail*", "u_core.u_spi.spi_miso*"]
+reason = "each drives a 4 mA pad, which takes 2.6 ns into its board load at the slow corner; the register stands beside its pad on a clock branch of its own, 1.2 to 2.3 ns ahead of the core tree, to meet the output budget"
 
 # Lockup latches of the scan chains
 [[allow]]

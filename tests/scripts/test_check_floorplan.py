@@ -149,6 +149,14 @@ class Faults:
         edits[target] = self.text(edits, target).replace(tie.group(0), f"{tie.group(0)} {output.group(0)}", 1)
         return edits
 
+    def hold_bypassed(self):
+        # Move scan_out0 from the test_mode gate's output to its chain input
+        source, output = self.find_net_line(r"\( pad_scan_out0 c2p \)")
+        target, chain_end = self.find_net_line(r"\( scan_out_hold_0 A \)")
+        edits = {source: self.lines[source].replace(output.group(0), "", 1)}
+        edits[target] = self.text(edits, target).replace(chain_end.group(0), f"{chain_end.group(0)} {output.group(0)}", 1)
+        return edits
+
     def upper_layer(self):
         number, match = self.find_net_line(r"(\+ ROUTED|NEW) Metal\d ")
         return {number: self.lines[number].replace(match.group(0), f"{match.group(1)} TopMetal1 ", 1)}
@@ -185,6 +193,8 @@ CASES = [
      r"chain \d runs from scan_in\d to scan_out\d"),
     ("chains_unstitched", "scan_out0 tied low", Faults.chains_unstitched,
      r"chain 0 runs from scan_in0 to scan_out0"),
+    ("hold_bypassed", "scan_out0 driven from its chain's end, not the test_mode gate", Faults.hold_bypassed,
+     r"chain 0 reaches scan_out0 through an AND gate with test_mode"),
     ("scan_enable_cut", "one scan enable disconnected", lambda faults: faults.pin_removed("SCE"),
      r"scan_en reaches \d+ of \d+ scan enables"),
     ("scan_enable_inverted", "one scan enable driver of the other polarity", Faults.enable_inverted,
@@ -294,6 +304,9 @@ class CheckFloorplanTest(unittest.TestCase):
 
     def test_chains_unstitched(self):
         self.caught("chains_unstitched")
+
+    def test_hold_bypassed(self):
+        self.caught("hold_bypassed")
 
     def test_scan_enable_cut(self):
         self.caught("scan_enable_cut")
