@@ -70,7 +70,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/spare_cells.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 
 # Finishing

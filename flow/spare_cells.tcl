@@ -120,6 +120,3 @@ foreach site $sites {
 }
 puts "Spare cells: $index groups of [llength $group_masters] cells, [expr {$index - $added}] on the lattice and $added filling gaps, from [llength $samples] free places"
 
-global_connect
-detailed_placement
-check_placement -verbose
