@@ -20,18 +20,35 @@ mutants:
 coverage:
 	cd $(REPO) && signoff run signoff/sumo_topaz.toml --only coverage --out build/signoff/coverage
 
-# Floorplan check on the final DEF and on copies with one fault each
+# Floorplan and pinout checks on the final DEF and on copies with one fault
+# each, and the antenna check on small layouts with and without a diode
 .PHONY: check-scripts
 check-scripts:
-	cd $(REPO) && FINAL_DEF=$(FINAL_DEF) PYTHONDONTWRITEBYTECODE=1 python3 -m unittest tests.scripts.test_check_floorplan -v
+	cd $(REPO) && FINAL_DEF=$(FINAL_DEF) PYTHONDONTWRITEBYTECODE=1 python3 -m unittest \
+		tests.scripts.test_check_floorplan tests.scripts.test_pinout tests.scripts.test_check_antenna -v
+
+# Stricter antenna deck on the final GDS, which also judges the pad nets
+.PHONY: check-antenna
+check-antenna: $(FINAL_GDS)
+	cd $(REPO) && python3 scripts/check_antenna.py $(FINAL_GDS) sumo_topaz $(FLOW_BUILD)/antenna 8
 
 # The chip from a clean checkout: the layout to the GDS with its clock and
-# floorplan checks, the gate-level simulations, the floorplan check's fault
-# tests, the hand-off views and the whole sign-off run
+# floorplan checks, the gate-level simulations, the own scripts' fault
+# tests, the antenna check, the hand-off views and the whole sign-off run.
+# Each step's wall time and peak memory go to build/signoff_steps.log.
+SIGNOFF_JOBS := 8
+SIGNOFF_STEPS := $(REPO)/build/signoff_steps.log
+SIGNOFF_MEASURE := python3 $(REPO)/scripts/measure_step.py $(SIGNOFF_STEPS)
+SIGNOFF_MAKE = $(SIGNOFF_MEASURE) $(1) $(MAKE) --no-print-directory -f $(REPO)/Makefile STEP_LOG=$(SIGNOFF_STEPS) $(1)
 .PHONY: signoff
-signoff: signoff-layout
-	$(MAKE) --no-print-directory -f $(REPO)/Makefile gatesim check-scripts views
-	cd $(REPO) && signoff run signoff/sumo_topaz.toml -j 2 --out build/signoff/sumo_topaz
+signoff:
+	@mkdir -p $(REPO)/build && echo "make signoff at $$(git -C $(REPO) rev-parse HEAD)" >> $(SIGNOFF_STEPS)
+	$(call SIGNOFF_MAKE,signoff-layout)
+	$(call SIGNOFF_MAKE,gatesim)
+	$(call SIGNOFF_MAKE,check-scripts)
+	$(call SIGNOFF_MAKE,check-antenna)
+	$(call SIGNOFF_MAKE,views)
+	cd $(REPO) && $(SIGNOFF_MEASURE) signoff-run signoff run signoff/sumo_topaz.toml -j $(SIGNOFF_JOBS) --out build/signoff/sumo_topaz
 
 # Everything that CI runs
 ci: unit bench-signoff coverage mutants ci-flow

@@ -1,7 +1,6 @@
 # Hand-off views
 
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set corner $::env(CORNER)
 set corner_files {
     slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C
           RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C}
@@ -14,25 +13,105 @@ set corner_files {
 # Load one corner alone
 # A session with several corners loaded gives the fast model the slow
 # corner's clock-to-output times, so each model has a session of its own.
-foreach name [dict get $corner_files $corner] {
-    read_liberty $kit/lib/$name.lib
-}
-read_db $::env(DATABASE)
-read_sdc $::env(CONSTRAINTS)
-set_propagated_clock [all_clocks]
-
-# Write the constraints
-if {[info exists ::env(SDC)]} {
-    write_sdc $::env(SDC)
+if {[info exists ::env(CORNER)]} {
+    foreach name [dict get $corner_files $::env(CORNER)] {
+        read_liberty $kit/lib/$name.lib
+    }
 }
 
-# Write the abstract
-if {[info exists ::env(LEF)]} {
-    write_abstract_lef -bloat_occupied_layers $::env(LEF)
+# Read the layout or the hand-off netlist
+if {[info exists ::env(DATABASE)]} {
+    read_db $::env(DATABASE)
+} else {
+    read_verilog $::env(NETLIST)
+    link_design sumo_topaz
 }
 
-# Write the timing model on the extracted wires
-if {[info exists ::env(TIMING_MODEL)]} {
+# Extract one RC corner
+if {[info exists ::env(RC)]} {
+    set rc $::env(RC)
+
+    # Set the via resistance of the technology LEF
+    # The layout sourced the platform's wire values, which leave a tenth of
+    # the kit's via resistance in the database (2 ohm on Via1 to Via4, where
+    # the LEF gives 20), and extraction takes each via's resistance from the
+    # database.
+    set lef [open $kit/lef/sg13g2_tech.lef]
+    set layer ""
+    set cut 0
+    set vias 0
+    while {[gets $lef line] >= 0} {
+        set line [regsub {#.*} $line ""]
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            puts "Via resistance: $layer $ohms ohm"
+            incr vias
+        }
+    }
+    close $lef
+    if {$vias == 0} {
+        error "$kit/lef/sg13g2_tech.lef gives no via resistance"
+    }
+
+    # Drop the bond pads and antenna diodes
+    # The netlist leaves these physical cells out, and a SPEF that names
+    # their pins fails to load against it.
+    set dropped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] in {COVER CORE_ANTENNACELL}} {
+            odb::dbInst_destroy $inst
+            incr dropped
+        }
+    }
+    puts "Dropped $dropped bond pads and antenna diodes"
+
+    # Scale the capacitance of the platform's rules
+    # The maximum and minimum RC corners take 12% more and less capacitance
+    # than nominal, at nominal resistance, as sign-off's corners do. A row of
+    # the capacitance tables holds spacing, coupling, fringe and resistance.
+    # The RESOVER tables hold two spacings before the resistance and are
+    # copied as they are.
+    set scale [dict get {max 1.12 nom 1.0 min 0.88} $rc]
+    set source [open $kit/rcx_patterns.rules]
+    set rules [open $::env(RULES) w]
+    set table ""
+    set rows 0
+    while {[gets $source line] >= 0} {
+        regexp {^Metal\s+\d+\s+([A-Z]+)} $line -> table
+        set words [regexp -all -inline {\S+} $line]
+        if {$table ne "RESOVER" && [llength $words] == 4 && [string is double -strict [lindex $words 0]]} {
+            lassign $words spacing coupling fringe resistance
+            set line [format "%s %.6g %.6g %s" $spacing [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance]
+            incr rows
+        }
+        puts $rules $line
+    }
+    close $source
+    close $rules
+    if {$rows == 0} {
+        error "$kit/rcx_patterns.rules holds no capacitance table"
+    }
+    puts "Extraction rules: $rows capacitance rows scaled by $scale for the $rc RC corner"
+
+    define_process_corner -ext_model_index 0 $rc
+    extract_parasitics -ext_model_file $::env(RULES)
+    write_spef $::env(PARASITICS)
+}
+
+# Read the constraints
+if {[info exists ::env(CONSTRAINTS)]} {
+    read_sdc $::env(CONSTRAINTS)
+    set_propagated_clock [all_clocks]
+}
+
+# Read the extracted wires
+# The constraints come first, because a load set after read_spef is timed
+# without its wires until the SPEF is read again.
+if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
 
     # Stop on a driven net without wires
@@ -66,6 +145,19 @@ if {[info exists ::env(TIMING_MODEL)]} {
     if {$driven > 0} {
         error "$driven driven nets have no parasitics in $::env(SPEF)"
     }
+}
 
-    write_timing_model -library_name sumo_topaz_$corner $::env(TIMING_MODEL)
+# Write the constraints
+if {[info exists ::env(SDC)]} {
+    write_sdc $::env(SDC)
+}
+
+# Write the abstract
+if {[info exists ::env(LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(LEF)
+}
+
+# Write the timing model
+if {[info exists ::env(TIMING_MODEL)]} {
+    write_timing_model -library_name sumo_topaz_$::env(CORNER) $::env(TIMING_MODEL)
 }
