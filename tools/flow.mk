@@ -24,7 +24,11 @@ SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/sg13g2_io_
 PLACED_DEF := $(FLOW_BUILD)/sumo_topaz.place.def
 PLACED_PNG := $(REPO)/runs/sumo_topaz_place.png
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Wall time and memory of each step go to STEP_LOG
+STEP_LOG ?= $(FLOW_BUILD)/steps.log
+MEASURE = python3 $(REPO)/scripts/measure_step.py $(STEP_LOG)
+
+ORFS = $(MEASURE) $(notdir $@) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(REPO)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
 	OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(NETLIST)
 PNR_RUN := env NUM_CORES=$(THREADS) $(PNR) -exit -no_init -threads $(THREADS)
@@ -51,7 +55,7 @@ $(eval $(call content-stamp,rows,flow/rows.tcl))
 $(eval $(call content-stamp,power_grid,flow/power_grid.tcl))
 $(eval $(call content-stamp,scan,flow/scan_chains.tcl))
 $(eval $(call content-stamp,clock_tree,flow/clock_prepare.tcl flow/clock_branches.tcl))
-$(eval $(call content-stamp,global_route,flow/spare_cells.tcl flow/routing_layers.tcl))
+$(eval $(call content-stamp,global_route,flow/route_prepare.tcl flow/spare_cells.tcl flow/pad_diodes.tcl flow/routing_layers.tcl))
 $(eval $(call content-stamp,detail_route,flow/decap.tcl))
 $(eval $(call content-stamp,metal_fill,flow/fill_rules.py))
 $(eval $(call content-stamp,device_fill,flow/fill_devices.py))
@@ -67,7 +71,7 @@ $(SYNTH_DIR)/synth.done: $(STAMPS)/rtl.md5
 	cd $(REPO) && env SYNTH_NETLIST=$(NETLIST).new SYNTH_THREADS=$(THREADS) \
 		RTL_FILE_LIST=$(RTL_FILE_LIST) SYNTH_SDC=constraints/func.sdc \
 		SYNTH_STAGES=$(SYNTH_DIR)/stages LANES=$(LANES) \
-		$(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+		$(MEASURE) synthesis $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -E "^ +[0-9]+ +[0-9.]+ cells" $(SYNTH_DIR)/synth.log | head -1
 	@cmp -s $(NETLIST).new $(NETLIST) && rm -f $(NETLIST).new || mv $(NETLIST).new $(NETLIST)
@@ -168,7 +172,7 @@ $(FINAL_DEF): $(RESULTS)/6_final.def
 
 # Activ and GatPoly fill go into the GDS alone, outside every cell
 $(FINAL_GDS): $(RESULTS)/6_final.gds $(STAMPS)/device_fill.md5
-	cd $(REPO) && env PDK_ROOT=$(PDK_ROOT) klayout -zz -r flow/fill_devices.py -rd input=$< -rd output=$@.new \
+	cd $(REPO) && env PDK_ROOT=$(PDK_ROOT) $(MEASURE) device_fill klayout -zz -r flow/fill_devices.py -rd input=$< -rd output=$@.new \
 		-rd report=$(FLOW_BUILD)/fill_devices.rpt > $(FLOW_BUILD)/fill_devices.log 2>&1 \
 		|| (tail -20 $(FLOW_BUILD)/fill_devices.log; exit 1)
 	grep "filler added" $(FLOW_BUILD)/fill_devices.rpt
