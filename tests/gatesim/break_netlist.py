@@ -31,14 +31,19 @@ def reconnect(text, instance, pin, net):
     return text[:match.end()] + body + text[end:]
 
 
-def cut_chain(netlist, args):
+def chain_elements(path, chain, kinds=("flop",)):
     elements = []
-    for line in open(args.chains):
+    for line in open(path):
         fields = line.split()
-        if fields and not fields[0].startswith("#") and int(fields[0]) == args.chain and fields[3] == "flop":
+        if fields and not fields[0].startswith("#") and int(fields[0]) == chain and fields[3] in kinds:
             elements.append(plain_name(fields[2]))
     if not elements:
-        raise SystemExit(f"chain {args.chain} not found in {args.chains}")
+        raise SystemExit(f"chain {chain} not found in {path}")
+    return elements
+
+
+def cut_chain(netlist, args):
+    elements = chain_elements(args.chains, args.chain)
     flop = elements[len(elements) // 2]
     own_output = netlist.pins[flop]["Q"]
     print(f"Cut chain {args.chain} at flop {len(elements) // 2} of {len(elements)}: "
@@ -64,6 +69,35 @@ def free_reset(netlist, args):
     return reconnect(netlist.text, flop, "RESET_B", "1'b1")
 
 
+def shift_only(netlist, args):
+    flops = chain_elements(args.chains, args.chain)
+    chosen = flops[args.every // 2::args.every]
+    print(f"Tie SCE high on {len(chosen)} of the {len(flops)} flops of chain {args.chain}, "
+          f"every {args.every}th from {args.every // 2}, so that they shift at capture")
+    text = netlist.text
+    for flop in chosen:
+        text = reconnect(text, flop, "SCE", "1'b1")
+    return text
+
+
+def tie_input(netlist, args):
+    flops = [name for name in netlist.cells if name.split("$")[0] == args.register]
+    if len(flops) != 1 or args.pin not in netlist.pins[flops[0]]:
+        raise SystemExit(f"register {args.register} with pin {args.pin} not found ({flops})")
+    print(f"Tie {args.pin} of {flops[0]} to {args.value}")
+    return reconnect(netlist.text, flops[0], args.pin, args.value)
+
+
+def ungate_scan_out(netlist, args):
+    text = netlist.text
+    for chain in range(4):
+        last = chain_elements(args.chains, chain, ("flop", "lockup"))[-1]
+        pad = netlist.pad_of_port(f"scan_out[{chain}]")
+        print(f"Drive scan_out[{chain}] from {last}, the end of chain {chain}, without a gate")
+        text = reconnect(text, pad, "c2p", netlist.pins[last]["Q"])
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -76,12 +110,23 @@ def main():
     swap.add_argument("inputs", type=int, nargs=2)
     reset = faults.add_parser("free-reset", help="tie the reset of an output's flop inactive")
     reset.add_argument("port")
+    shift = faults.add_parser("shift-only", help="hold scan enable high on some flops of a chain")
+    shift.add_argument("chains")
+    shift.add_argument("chain", type=int)
+    shift.add_argument("every", type=int)
+    tie = faults.add_parser("tie", help="tie one input of a register to a constant")
+    tie.add_argument("register")
+    tie.add_argument("pin")
+    tie.add_argument("value", choices=["1'b0", "1'b1"])
+    ungate = faults.add_parser("ungate-scan-out", help="drive each scan output from its chain end")
+    ungate.add_argument("chains")
     args = parser.parse_args()
 
     if not Path(args.netlist).is_file():
         raise SystemExit(f"{args.netlist} is missing")
     netlist = Netlist(args.netlist)
-    edit = {"cut": cut_chain, "swap": swap_inputs, "free-reset": free_reset}[args.fault]
+    edit = {"cut": cut_chain, "swap": swap_inputs, "free-reset": free_reset, "shift-only": shift_only,
+            "tie": tie_input, "ungate-scan-out": ungate_scan_out}[args.fault]
     Path(args.output).write_text(edit(netlist, args))
     print(f"Broken netlist written to {args.output}")
 

@@ -28,6 +28,8 @@ module scan_tb;
   int          compared [CHAINS];
   int          mismatches [CHAINS];
   int          unknown [CHAINS];
+  int          differ [CHAINS];
+  logic [LONGEST_DELAY-1:0] expected_capture [CHAINS];
   int          failures = 0;
 
   sumo_topaz dut (
@@ -129,7 +131,11 @@ module scan_tb;
     #(INPUT_CHANGE * 1ps);
     scan_en = 1'b0;
     scan_in = '0;
-    #((SHIFT_PERIOD - INPUT_CHANGE) * 1ps);
+    #((STROBE - INPUT_CHANGE) * 1ps);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      expected_capture[chain] = capture_next[chain];
+    end
+    #((SHIFT_PERIOD - STROBE) * 1ps);
     $display("Captured at %0t", $time);
 
     // Shift the captured state out
@@ -145,6 +151,13 @@ module scan_tb;
             name = unload_name(chain, cycle);
             $display("  chain %0d: unknown after capture in %s", chain, name);
           end
+        end else if (scan_out[chain] !== expected_capture[chain][cycle]) begin
+          differ[chain]++;
+          if (differ[chain] <= 5) begin
+            name = unload_name(chain, cycle);
+            $display("  chain %0d: %s captured %b, its D input was %b", chain, name, scan_out[chain],
+                     expected_capture[chain][cycle]);
+          end
         end
       end
       #((SHIFT_PERIOD - STROBE) * 1ps);
@@ -159,9 +172,13 @@ module scan_tb;
         $display("  FAILED chain %0d: %0d captured bits shifted out, %0d unknown", chain, CHAIN_DELAY[chain],
                  unknown[chain]);
         failures++;
+      end else if (differ[chain] != 0) begin
+        $display("  FAILED capture chain %0d: %0d captured bits shifted out, %0d differ from the D inputs", chain,
+                 CHAIN_DELAY[chain], differ[chain]);
+        failures++;
       end else begin
-        $display("  chain %0d: %0d captured bits shifted out, %0d unknown", chain, CHAIN_DELAY[chain],
-                 unknown[chain]);
+        $display("  chain %0d: %0d captured bits shifted out, none unknown, all equal to the D inputs", chain,
+                 CHAIN_DELAY[chain]);
       end
     end
 

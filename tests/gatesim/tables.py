@@ -131,6 +131,17 @@ def write_scan(args):
     for chain, names in enumerate(unload):
         lines.append(f"localparam string UNLOAD_{chain} [{len(names)}] = {string_list(names)};")
     lines.append("")
+    # Predict each captured bit from the flop's D and reset pins before the capture edge
+    for chain, names in enumerate(unload):
+        lines.append(f"wire [{len(names) - 1}:0] capture_next_{chain};")
+        for index, name in enumerate(names):
+            flop = f"dut.{escaped(name)}"
+            reset = f" & {flop}.RESET_B" if "RESET_B" in netlist.pins[name] else ""
+            lines.append(f"assign capture_next_{chain}[{index}] = {flop}.D{reset};")
+    lines.append("wire [LONGEST_DELAY-1:0] capture_next [CHAINS];")
+    for chain in range(CHAIN_COUNT):
+        lines.append(f"assign capture_next[{chain}] = LONGEST_DELAY'(capture_next_{chain});")
+    lines.append("")
     lines.append("function automatic string unload_name(int chain, int index);")
     lines.append("  case (chain)")
     for chain in range(CHAIN_COUNT):

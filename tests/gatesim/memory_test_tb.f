@@ -1,0 +1,2 @@
++incdir+tests/gatesim
+tests/gatesim/memory_test_tb.sv

@@ -1,0 +1,2 @@
++incdir+tests/gatesim
+tests/gatesim/scan_hold_tb.sv
