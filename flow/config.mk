@@ -78,3 +78,4 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 # fill cells, because IHP decap cells placed after routing break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL = 1
+export PRE_DENSITY_FILL_TCL = $(FLOW_DIR)/fill_large.tcl
