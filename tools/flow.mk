@@ -57,7 +57,7 @@ $(eval $(call content-stamp,scan,flow/scan_chains.tcl))
 $(eval $(call content-stamp,clock_tree,flow/clock_prepare.tcl flow/clock_branches.tcl))
 $(eval $(call content-stamp,global_route,flow/route_prepare.tcl flow/spare_cells.tcl flow/pad_diodes.tcl flow/routing_layers.tcl))
 $(eval $(call content-stamp,detail_route,flow/decap.tcl))
-$(eval $(call content-stamp,metal_fill,flow/fill_rules.py))
+$(eval $(call content-stamp,metal_fill,flow/fill_rules.py flow/fill_large.tcl))
 $(eval $(call content-stamp,device_fill,flow/fill_devices.py))
 
 .PHONY: FORCE
@@ -122,8 +122,9 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 
 # Metal fill, with the chip's Metal2 rule on the platform's rules
 FILL_RULES := $(FLOW_BUILD)/fill.json
+LARGE_FILL_RULES := $(FLOW_BUILD)/fill_large.json
 $(FILL_RULES): $(STAMPS)/metal_fill.md5
-	cd $(REPO) && python3 flow/fill_rules.py $(KIT)/fill.json $@
+	cd $(REPO) && python3 flow/fill_rules.py $(KIT)/fill.json $@ $(LARGE_FILL_RULES)
 
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(FILL_RULES)
 	$(ORFS) FILL_CONFIG=$(FILL_RULES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
