@@ -166,3 +166,36 @@ run that shows the fix. Bench runs are named by their plusargs (see
      - The MBIST run stalls while its log is full and resumes from the same
        place when an entry is popped, so every failure reaches the log.
      - MBIST test with faulty memory models (``tests/mbist``)
+   * - L1
+     - The pads' pins carry no antenna areas, so the router's repair and
+       sign-off's ``antenna`` check leave out the nets between the core and
+       the 65 pads, the longest signal wires of the chip.
+     - serious
+     - An antenna diode stands beside each pad input and beside each gate
+       that a pad drives, placed before global routing
+       (``flow/pad_diodes.tcl``). The kit's antenna deck, in a stricter form
+       that counts a diode only where it is joined at or below the layer
+       judged, runs on the final GDS.
+     - ``make check-antenna`` (in ``make signoff``); its own test on small
+       layouts in ``make check-scripts``
+   * - L2
+     - Four chain-end registers were clocked early so that ``scan_out`` met
+       a 5 ns output budget in ``func`` and ``mbist`` that no requirement
+       sets, and in those modes the scan output pads toggled with
+       functional data.
+     - minor
+     - Each chain ends in an AND gate with ``test_mode``, so the scan
+       outputs hold low outside test mode. The four registers return to the
+       core tree, and ``scan_out`` has no budget in ``func`` and ``mbist``.
+     - ``make gatesim`` (scan flush and capture, scan hold in functional
+       mode); floorplan check of the gate
+   * - L3
+     - The whole sign-off run took about 51 GB with a swap file and 4 h 40
+       min, beyond the 48 GB machine that ``make signoff`` must run on.
+     - serious
+     - Fill shapes are 5 x 5 um squares where they fit, which cuts them by
+       a third, and the decks, the sign-off run and the antenna check run
+       with a measured core count. Every step of ``make signoff`` logs its
+       wall time and peak memory.
+     - ``build/signoff_steps.log`` of ``make signoff``,
+       ``runs/signoff_closure.rst``
