@@ -33,23 +33,26 @@ check-antenna: $(FINAL_GDS)
 	cd $(REPO) && python3 scripts/check_antenna.py $(FINAL_GDS) sumo_topaz $(FLOW_BUILD)/antenna 8
 
 # The chip from a clean checkout: the layout to the GDS with its clock and
-# floorplan checks, then the gate-level simulations, the own scripts' fault
-# tests, the hand-off views and the whole sign-off run, with the antenna
-# check of the GDS beside them, since it and the sign-off run each take
-# hours on one thread. Each step's wall time and peak memory go to
+# floorplan checks, then three steps side by side: the whole sign-off run,
+# the antenna check of the GDS, and the gate-level simulations, the own
+# scripts' fault tests and the hand-off views. The sign-off run and the
+# antenna check each take hours, mostly on one thread, so both start as soon
+# as the GDS is there. Each step's wall time and peak memory go to
 # build/signoff_steps.log.
-# Sign-off takes 6 cores. Its four KLayout decks then run together and
-# nothing else of it, which keeps its peak within the machine's 47 GB
-# (runs/signoff_closure.rst).
+# Sign-off takes 6 cores: its four KLayout decks then run together and
+# nothing else of it.
 SIGNOFF_JOBS := 6
 SIGNOFF_STEPS := $(REPO)/build/signoff_steps.log
 SIGNOFF_MEASURE := python3 $(REPO)/scripts/measure_step.py $(SIGNOFF_STEPS)
 SIGNOFF_MAKE = $(SIGNOFF_MEASURE) $(1) $(MAKE) --no-print-directory -f $(REPO)/Makefile STEP_LOG=$(SIGNOFF_STEPS) $(1)
-.PHONY: signoff signoff-checks signoff-antenna
+.PHONY: signoff signoff-run signoff-checks signoff-antenna
 signoff:
 	@mkdir -p $(REPO)/build && echo "make signoff at $$(git -C $(REPO) rev-parse HEAD) on $$(date)" >> $(SIGNOFF_STEPS)
 	$(call SIGNOFF_MAKE,signoff-layout)
-	$(MAKE) --no-print-directory -f $(REPO)/Makefile -j 2 signoff-antenna signoff-checks
+	$(MAKE) --no-print-directory -f $(REPO)/Makefile -j 3 signoff-run signoff-antenna signoff-checks
+
+signoff-run:
+	cd $(REPO) && $(SIGNOFF_MEASURE) signoff-run signoff run signoff/sumo_topaz.toml -j $(SIGNOFF_JOBS) --out build/signoff/sumo_topaz
 
 signoff-antenna:
 	$(call SIGNOFF_MAKE,check-antenna)
@@ -58,7 +61,6 @@ signoff-checks:
 	$(call SIGNOFF_MAKE,gatesim)
 	$(call SIGNOFF_MAKE,check-scripts)
 	$(call SIGNOFF_MAKE,views)
-	cd $(REPO) && $(SIGNOFF_MEASURE) signoff-run signoff run signoff/sumo_topaz.toml -j $(SIGNOFF_JOBS) --out build/signoff/sumo_topaz
 
 # Everything that CI runs
 ci: unit bench-signoff coverage mutants ci-flow
