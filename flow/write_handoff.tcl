@@ -63,6 +63,16 @@ if {[info exists ::env(RC)]} {
     set dropped 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getType] in {COVER CORE_ANTENNACELL}} {
+            # The pad diodes and their nets are kept from the router's
+            # repair by dont_touch, which this session, writing no database,
+            # may lift
+            $inst setDoNotTouch 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net isDoNotTouch]} {
+                    $net setDoNotTouch 0
+                }
+            }
             odb::dbInst_destroy $inst
             incr dropped
         }
