@@ -119,7 +119,8 @@ Every signal port passes through a pad of the SG13G2 I/O library. Inputs use
      - south
      - out
      - ``scan_clk``
-     - scan chain outputs (low until the chains are stitched)
+     - scan chain outputs; each is its chain's last flop ANDed with
+       ``test_mode``, so it reads 0 whenever ``test_mode`` is low
    * - ``mbist_fail``
      - south
      - out
@@ -130,7 +131,9 @@ The supplies are five core VDD and five VSS pads, and three IOVDD and three
 IOVSS pads. The 4 mA outputs (``spi_miso``, ``irq``, ``scan_out``,
 ``mbist_fail``) drive at most 0.66 pF on the board, which is the pad's own
 limit. ``irq`` and ``mbist_fail`` are registered on ``core_clk`` and are timed
-with 0 to 5 ns of output delay against it. ``test_mode`` and ``scan_en`` must be low in normal operation.
+with 0 to 5 ns of output delay against it. ``scan_out`` is timed in ``shift``
+mode alone, against the shift clock; in ``func`` and ``mbist`` it is held at
+0 by ``test_mode`` and has no budget. ``test_mode`` and ``scan_en`` must be low in normal operation.
 
 Input port
 ~~~~~~~~~~

@@ -443,7 +443,9 @@ bypassed from ``rst_n``. Every flop is on one of four balanced scan chains
 (``scan_in[3:0]`` to ``scan_out[3:0]``), with a lockup latch wherever a chain
 changes clock, and no chain ends on a synchronizer's first stage. The scan
 ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched
-after placement.
+after placement. The stitch ends each chain in an AND gate with
+``test_mode``, so that ``scan_out`` stays at 0 outside test mode and the
+chain-end registers keep their places on the core clock tree.
 
 Floorplan
 ---------
