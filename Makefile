@@ -33,15 +33,16 @@ check-antenna: $(FINAL_GDS)
 	cd $(REPO) && python3 scripts/check_antenna.py $(FINAL_GDS) sumo_topaz $(FLOW_BUILD)/antenna 8
 
 # The chip from a clean checkout: the layout to the GDS with its clock and
-# floorplan checks, then three steps side by side: the whole sign-off run,
-# the antenna check of the GDS, and the gate-level simulations, the own
-# scripts' fault tests and the hand-off views. The sign-off run and the
-# antenna check each take hours, mostly on one thread, so both start as soon
-# as the GDS is there. Each step's wall time and peak memory go to
+# floorplan checks, then the antenna check of the GDS beside the gate-level
+# simulations, the own scripts' fault tests and the hand-off views, and last
+# the whole sign-off run alone. Each step's wall time and peak memory go to
 # build/signoff_steps.log.
-# Sign-off takes 6 cores: its four KLayout decks then run together and
-# nothing else of it.
-SIGNOFF_JOBS := 6
+# At -j 6 the sign-off process (26.5 GB), its main deck's two parts (8.3
+# and 5.8 GB), an IR session (3.9 GB) and the density deck (1.4 GB) ran
+# together, about 46 GB of the machine's 47 (runs/signoff_closure.rst). The run
+# therefore has the machine to itself, with 4 cores, so that fewer of its
+# sessions run beside the decks.
+SIGNOFF_JOBS := 4
 SIGNOFF_STEPS := $(REPO)/build/signoff_steps.log
 SIGNOFF_MEASURE := python3 $(REPO)/scripts/measure_step.py $(SIGNOFF_STEPS)
 SIGNOFF_MAKE = $(SIGNOFF_MEASURE) $(1) $(MAKE) --no-print-directory -f $(REPO)/Makefile STEP_LOG=$(SIGNOFF_STEPS) $(1)
@@ -49,7 +50,11 @@ SIGNOFF_MAKE = $(SIGNOFF_MEASURE) $(1) $(MAKE) --no-print-directory -f $(REPO)/M
 signoff:
 	@mkdir -p $(REPO)/build && echo "make signoff at $$(git -C $(REPO) rev-parse HEAD) on $$(date)" >> $(SIGNOFF_STEPS)
 	$(call SIGNOFF_MAKE,signoff-layout)
-	$(MAKE) --no-print-directory -f $(REPO)/Makefile -j 3 signoff-run signoff-antenna signoff-checks
+	@# Run the sign-off run even when a check before it fails, and fail at the end
+	status=0; \
+	$(MAKE) --no-print-directory -f $(REPO)/Makefile -k -j 2 signoff-antenna signoff-checks || status=1; \
+	$(MAKE) --no-print-directory -f $(REPO)/Makefile signoff-run || status=1; \
+	exit $$status
 
 signoff-run:
 	cd $(REPO) && $(SIGNOFF_MEASURE) signoff-run signoff run signoff/sumo_topaz.toml -j $(SIGNOFF_JOBS) --out build/signoff/sumo_topaz
