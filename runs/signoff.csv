@@ -6,7 +6,7 @@ sumo_topaz,bench_user_mbps,56.38
 sumo_topaz,cell_area_um2,1.29864e+06
 sumo_topaz,core_area_um2,1.22092e+07
 sumo_topaz,die_area_um2,1.78771e+07
-sumo_topaz,excepted_endpoints,10652
+sumo_topaz,excepted_endpoints,10656
 sumo_topaz,exceptions,32
 sumo_topaz,hold_slack_ns,0.076662
 sumo_topaz,latency_spread_cycles,0
