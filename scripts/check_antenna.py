@@ -18,17 +18,30 @@ DECKS = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
 # form drops the diode flag and sets a layer's ratio to zero only where the
 # diode is joined through that layer or below, so that every step of the
 # metal stack is judged as it is made.
-EDITS = [
-    (r"area\(d\) > 0\.16 \? 1 : 0", "0"),
-    (r"\{ var =>", '{ "d" => diode, var =>'),
-    (r"area\(#\{var\}\)", r"area(d) > 0.16 ? 0 : \g<0>"),
-]
+DIODE_FLAG = (r"area\(d\) > 0\.16 \? 1 : 0", "0")
+
+# Each via's ratio is taken in the same net extraction as the metal below
+# it, which halves the extractions on the whole chip. The nets are the same,
+# because a via joins nothing more until the next metal is connected.
+RATIO_LOOP = r"(?ms)^layers\.each do \|layer, ratio_name, var\|\n.*?^end\n"
+RATIO_PAIRS = """layers.each_slice(2) do |pair|
+  logger.info("Evaluating #{pair.map(&:first).join(' and ')} ratios")
+  inputs = { 'd' => diode }
+  puts_script = pair.map do |layer, ratio_name, var|
+    connect(eval(previous.to_s), eval(layer.to_s))
+    previous = layer
+    inputs[var] = eval(layer.to_s)
+    "put('#{ratio_name}', area(d) > 0.16 ? 0 : area(#{var}) / area)"
+  end
+  antenna_ratios[pair.first[1]] = evaluate_nets(gate, inputs, puts_script.join('; '))
+end
+"""
 
 
 def strict_deck(kit_decks):
     with open(os.path.join(kit_decks, "antenna.drc")) as handle:
         text = handle.read()
-    for pattern, replacement in EDITS:
+    for pattern, replacement in (DIODE_FLAG, (RATIO_LOOP, lambda match: RATIO_PAIRS)):
         text, count = re.subn(pattern, replacement, text)
         if count != 1:
             sys.exit(f"FAIL the kit's antenna deck has {count} places for /{pattern}/, not one")
