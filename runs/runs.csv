@@ -26,3 +26,5 @@ decks_fill,LVS pass; DRC not reported,c332ba2,2,,,52.8,,,,,,lvs 26 of 26; main a
 layout_decap,GDS with decap and fill,c332ba2,2,,,52.4,0.22,0.00,0.08,0,0,routed netlist as layout_fill; decap in every free gap (420315 cells; 76.8% of the rows); Metal3-5 router fill with 2x1 and 1x1 um shapes; Metal1 and Metal2 fill in the pad band in the GDS
 decks_decap,DRC and LVS pass,c332ba2,2,,,52.4,,,,,0,drc 0 violations with the density deck (Activ 39.94%; Metal1-5 42.4-48.8%; no window outside its limits); lvs 26 of 26; 780 Pad.fR markers of the kit bond pads not counted
 whole_decap,whole sign-off (OPEN),c332ba2,2,69962,,52.4,0.22,0.00,0.08,0,0,every check in one run (-j 6 with swap); 29 pass; routing open only on its pending top_layer row; drc 0 with the density deck; lvs 26 of 26; IR 0.96%; 67.34 mW
+make_signoff_1,make signoff of a clean checkout (FAIL),c332ba2,2,69962,,52.5,0.09,0.00,0.08,0,0,commit 9c47840; sign-off run 30 checks pass (drc 0 with the density deck; lvs 26 of 26; IR 0.90%; 66.67 mW); record fails on excepted_endpoints 10656 against 10652; the antenna deck beside it ended by the kernel at 47.2 GB in use; 1 h 51 min at -j 6
+make_signoff_2,make signoff of a clean checkout (PASS),c332ba2,2,69962,,52.5,0.09,0.00,0.08,0,0,commit d811910; SIGNOFF PASS with 31 checks (drc 0 with the density deck; lvs 26 of 26; IR 0.90%; 66.67 mW; record 20 of 20); antenna check 0 markers before it; gate-level simulations; views; 3 h 50 min; sign-off -j 4 1 h 36 min at 40.0 GB in use
