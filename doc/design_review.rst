@@ -194,8 +194,9 @@ run that shows the fix. Bench runs are named by their plusargs (see
        min, beyond the 48 GB machine that ``make signoff`` must run on.
      - serious
      - Fill shapes are 5 x 5 um squares where they fit, which cuts them by
-       a third, and the decks, the sign-off run and the antenna check run
-       with a measured core count. Every step of ``make signoff`` logs its
-       wall time and peak memory.
+       a third. The antenna check runs before the sign-off run, which has
+       the machine to itself with 4 cores, since the two together ran out
+       of memory. Every step of ``make signoff`` logs its wall time and
+       peak memory.
      - ``build/signoff_steps.log`` of ``make signoff``,
        ``runs/signoff_closure.rst``

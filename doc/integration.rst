@@ -11,8 +11,9 @@ SPI. The ports, registers and decoding rules are specified in
 the chip on a board and to test it.
 
 Figures are quoted with the run record in ``runs/`` that measured them.
-Unless a row says otherwise, they come from the final layout
-(``build/snap54``), whose whole sign-off run is ``runs/signoff_final.rst``.
+Unless a row says otherwise, they come from the layout that ``make
+signoff`` built from a clean checkout and signed off
+(``runs/signoff_closure.rst``).
 
 Die and pad ring
 ----------------
@@ -369,8 +370,9 @@ frames cannot be used. Hold ``rst_n`` high while shifting and capturing.
 ``scan_en`` high shifts and low captures. Change ``scan_en`` and
 ``test_mode`` only while the shift clock is stopped, because sign-off holds
 both constant in every mode and times no path from them. The ``scan_en``
-tree reaches the 9,803 scan enables through 27 levels of buffers and
-inverters (``runs/signoff_fill.rst``), and its delay is not measured. Each
+tree reaches the 9,803 scan enables through 2,216 buffers and inverters in
+25 levels (floorplan check of ``runs/signoff_closure.rst``), and its delay
+is not measured. Each
 scan output is gated with ``test_mode`` at its chain end, so it reads 0
 whenever ``test_mode`` is low, and the chain-end registers are clocked from
 the core tree like their neighbours.
@@ -386,7 +388,7 @@ strobes ``scan_out`` at 35 ns, and holds the clock high for the first
 The layout writes the chain order to ``scan_chains.txt`` in its results
 folder (``flow/scan_chains.tcl``). Take the lengths from that file of the
 layout you receive. On the final layout
-(``build/flow54/results/ihp-sg13g2/sumo_topaz/base/scan_chains.txt``) they
+(``build/flow/results/ihp-sg13g2/sumo_topaz/base/scan_chains.txt``) they
 are:
 
 .. list-table::
@@ -528,32 +530,31 @@ own.
      - Hold (ns)
    * - ``func``, ``mbist``
      - slow
-     - +0.221 (``spi_miso``)
-     - +0.323
+     - +0.094 (``spi_miso``)
+     - +0.307
    * - ``func``, ``mbist``
      - typical
-     - +2.040
-     - +0.165
+     - +1.938
+     - +0.162
    * - ``func``, ``mbist``
      - fast
-     - +2.901
+     - +2.825
      - +0.077
    * - ``shift``
      - slow
-     - +5.221
-     - +0.323
+     - +5.094
+     - +0.307
    * - ``shift``
      - typical
-     - +7.039
-     - +0.165
+     - +6.938
+     - +0.162
    * - ``shift``
      - fast
-     - +7.901
+     - +7.825
      - +0.077
 
-The table is from ``runs/signoff_fill.rst`` (``build/snap53``). The final
-layout, which adds decap and fill, gave the same worst setup and hold
-(``runs/signoff_final.rst``), and its corners were not recorded one by one.
+The table is from the sign-off run of ``runs/signoff_closure.rst``, on the
+filled and sealed layout.
 
 Power and IR drop
 -----------------
@@ -571,17 +572,14 @@ The window runs from 2,378.86 to 2,815.44 us of the run (436.6 us,
      - Value
      - Run
    * - Power in the window
-     - 67.339 mW (internal 41.673, switching 25.308, leakage 0.358)
-     - ``signoff_final.rst``
-   * - Clock and pads, of that
-     - 13.2 mW and 9.3 mW, of 67.0 mW on the layout before fill
-     - ``signoff_whole.rst``
+     - 66.669 mW (internal 41.368, switching 24.944, leakage 0.358)
+     - ``signoff_closure.rst``
+   * - Clock, pads and macros, of that
+     - 12.580, 9.268 and 2.878 mW
+     - ``signoff_closure.rst``
    * - Static IR drop
-     - 0.962% (11.54 mV), limit 1.6%
-     - ``signoff_final.rst``
-   * - Static IR drop by rail
-     - VDD 0.937%, VSS 1.053% (12.6 mV), on the layout before decap
-     - ``signoff_fill.rst``
+     - VDD 0.867% (10.4 mV), VSS 0.897% (10.8 mV), limit 1.6%
+     - ``signoff_closure.rst``
 
 The limit of 1.6% at the peak is the specification's 2% at 1.25 times the
 peak. It covers the drop from the supply pads to the cells alone, so the
@@ -592,16 +590,10 @@ shift and in the memory self-test is not measured.
 Open items and known limits
 ---------------------------
 
-* The chip is not signed off. Its whole sign-off run ended SIGNOFF OPEN: 29
-  checks pass, DRC with the density rules and LVS among them, and
-  ``routing`` fails only on its ``top_layer`` item, which counts the 49
-  signal ports on their TopMetal2 bond pads against a top signal layer of
-  Metal5. That item stands in ``signoff/pending``. No release run has been
-  made (``runs/signoff_final.rst``).
-* The layouts measured for this page drive ``scan_out`` straight from the
-  chain ends and clock the four chain-end registers from early branches of
-  their own. The chain lengths and ends and the slacks will be measured
-  again on the layout with the gated scan outputs.
+* The chip is signed off: one ``make signoff`` of a clean checkout ended
+  SIGNOFF PASS with every own script passing, and ``signoff/pending`` is
+  empty (``runs/signoff_closure.rst``).
+* No ``signoff run --release`` has been made.
 * The 8 pF load of the output port lies above the 16 mA pad's Liberty limit,
   though within its tables, and the 4 mA pads slew in 1.233 ns into
   0.66 pF at the slow corner, 0.033 ns above their limit
