@@ -1,0 +1,105 @@
+Sumo-Topaz release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the chip that ``make signoff`` built and signed off from a
+clean checkout of commit d811910 (``runs/signoff_closure.rst``). The
+commits after it change documents and records alone, so a checkout of the
+release rebuilds the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - ``make signoff`` sign-off run
+     - SIGNOFF PASS: 31 checks passed, 3 not applicable (``frozen``, ``rebuilt``, ``levels``)
+   * - Antenna check of the final GDS (stricter kit deck)
+     - pass, 0 markers over 31 rules
+   * - Gate-level simulations on the routed netlist
+     - pass: scan flush, capture and unload through 4 chains, ``scan_out``
+       held low in functional mode, reset, MBIST with good macros and with
+       four faulty macros over SPI
+   * - Own scripts' fault tests (floorplan, pinout, antenna)
+     - 22 of 22 pass
+   * - ``signoff run --release``
+     - not run
+   * - Items in ``signoff/pending``
+     - none
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the views of a layout to ``build/views/flow`` with a
+manifest (``manifest.csv``) that gives each file's size, SHA-256 checksum,
+the layout it came from and the commit. The views of the release, from the
+``make signoff`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256, first 16 digits
+   * - ``sumo_topaz.gds``
+     - 278,550,326
+     - ``8c1e785ff6df16fa``
+   * - ``sumo_topaz.v``
+     - 10,997,137
+     - ``dbbe70c82edda9e0``
+   * - ``sumo_topaz.lef``
+     - 15,073
+     - ``6b927c80c26431db``
+   * - ``sumo_topaz_rcmax.spef``
+     - 126,955,221
+     - ``1916da361d28b1b4``
+   * - ``sumo_topaz_rcnom.spef``
+     - 123,321,499
+     - ``0b048af2f3d74d08``
+   * - ``sumo_topaz_rcmin.spef``
+     - 118,090,682
+     - ``9b8ad64aee53b034``
+   * - ``sumo_topaz_func.sdc``
+     - 13,752
+     - ``f5d9b680f9a97fcb``
+   * - ``sumo_topaz_shift.sdc``
+     - 1,507,224
+     - ``9f5e1b0c120598b2``
+   * - ``sumo_topaz_mbist.sdc``
+     - 13,752
+     - ``5fac619912ba02b1``
+   * - ``sumo_topaz_slow.lib``
+     - 95,298
+     - ``d27d25cec432d41e``
+   * - ``sumo_topaz_typ.lib``
+     - 90,423
+     - ``42a7c9d4ce74f2b6``
+   * - ``sumo_topaz_fast.lib``
+     - 90,416
+     - ``8dbf5533284dc7be``
+   * - ``sumo_topaz_pinout.csv``
+     - 4,751
+     - ``c552402a6a3e8190``
+
+The manifest names commit d811910 with the suffix ``-dirty``, because the
+layout build renders its picture into ``runs/sumo_topaz_final.png``; the
+picture it drew is the one committed after it.
+
+The timing views are written for the ``func`` mode at each corner with the
+matching extraction corner, and the SDC of every mode is read back against
+the netlist and the maximum-RC SPEF with no line that matches nothing.
+``integration.rst`` says what each view assumes.
+
+Changes since the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* An antenna diode stands beside each pad input and each gate that a pad
+  drives, and the stricter antenna deck judges the final GDS.
+* Each scan output is held at 0 outside test mode by an AND gate with
+  ``test_mode``, and has no budget in ``func`` and ``mbist``.
+* Metal2 to Metal5 are filled with 5 x 5 um squares first, which cuts the
+  fill shapes by a third.
+* The locked limits leave the signal top layer out of ``routing`` and hold
+  the die to the 52% outline.
