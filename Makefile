@@ -59,6 +59,12 @@ signoff:
 signoff-run:
 	cd $(REPO) && $(SIGNOFF_MEASURE) signoff-run signoff run signoff/sumo_topaz.toml -j $(SIGNOFF_JOBS) --out build/signoff/sumo_topaz
 
+# The release bars on the same layout: nothing may be open. Run after
+# make signoff, alone, into a folder of its own.
+.PHONY: signoff-release
+signoff-release: signoff-layout
+	cd $(REPO) && $(SIGNOFF_MEASURE) signoff-release signoff run signoff/sumo_topaz.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release
+
 signoff-antenna:
 	$(call SIGNOFF_MAKE,check-antenna)
 
