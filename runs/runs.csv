@@ -28,3 +28,4 @@ decks_decap,DRC and LVS pass,c332ba2,2,,,52.4,,,,,0,drc 0 violations with the de
 whole_decap,whole sign-off (OPEN),c332ba2,2,69962,,52.4,0.22,0.00,0.08,0,0,every check in one run (-j 6 with swap); 29 pass; routing open only on its pending top_layer row; drc 0 with the density deck; lvs 26 of 26; IR 0.96%; 67.34 mW
 make_signoff_1,make signoff of a clean checkout (FAIL),c332ba2,2,69962,,52.5,0.09,0.00,0.08,0,0,commit 9c47840; sign-off run 30 checks pass (drc 0 with the density deck; lvs 26 of 26; IR 0.90%; 66.67 mW); record fails on excepted_endpoints 10656 against 10652; the antenna deck beside it ended by the kernel at 47.2 GB in use; 1 h 51 min at -j 6
 make_signoff_2,make signoff of a clean checkout (PASS),c332ba2,2,69962,,52.5,0.09,0.00,0.08,0,0,commit d811910; SIGNOFF PASS with 31 checks (drc 0 with the density deck; lvs 26 of 26; IR 0.90%; 66.67 mW; record 20 of 20); antenna check 0 markers before it; gate-level simulations; views; 3 h 50 min; sign-off -j 4 1 h 36 min at 40.0 GB in use
+signoff_release,make signoff-release of a clean checkout (PASS),c332ba2,2,69962,,52.5,0.09,0.00,0.08,0,0,commit 687a07f; signoff run --release: SIGNOFF PASS with 31 checks and nothing open; same routed database and netlist as make_signoff_2 and the same figures; GDS differs only in its date stamps; die densities Metal1 to Metal5 42.9 to 49.5%; 2 h 13 min at -j 4 at 39.4 GB in use

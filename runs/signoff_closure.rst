@@ -291,13 +291,86 @@ The gate-level simulations (``tests/gatesim/README.rst``) use the cell
 functions with zero delay and no SDF; static timing in the sign-off run
 covers the delays.
 
+Release run
+-----------
+
+A clean clone of commit 687a07f, with ``build/`` on an empty folder, ran
+``make signoff-release`` from 17:33 to 19:53: the layout from synthesis to
+the GDS (about 2 min), then ``signoff run signoff/sumo_topaz.toml
+--release -j 4`` into ``build/signoff/release``. Its step in
+``build/signoff_steps.log``::
+
+    signoff-release  wall 7991 s  peak tree 38.9 GB  peak in use 39.4 GB  swap 0.0 GB  exit 0
+
+The run (seconds from its start, notes left out)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  structure    7 of 7 items passed, 31 s
+    PASS  bench        10 of 10 items passed, 181 s
+    PASS  crossings    13 of 13 items passed, 195 s
+    PASS  equiv        6 of 6 items passed, 205 s
+    PASS  placement    3 of 3 items passed, 211 s
+    PASS  antenna      1 of 1 items passed, 233 s
+    PASS  parasitics   3 of 3 items passed, 327 s
+    PASS  electrical   28 of 28 items passed, 328 s
+    PASS  slack        57 of 57 items passed, 331 s
+    PASS  corners      15 of 15 items passed, 363 s
+    PASS  coverage     3 of 3 items passed, 369 s
+    PASS  constrained  26 of 26 items passed, 1336 s
+    PASS  clocks       33 of 33 items passed, 1336 s
+    PASS  exceptions   3 of 3 items passed, 1336 s
+    PASS  sdc          31 of 31 items passed, 1355 s
+    PASS  grid         11 of 11 items passed, 1529 s
+    PASS  lvs          26 of 26 items passed, 2912 s
+    PASS  power        5 of 5 items passed, 3956 s
+    PASS  macros       11 of 11 items passed, 4246 s
+    PASS  gatesim      10 of 10 items passed, 4378 s
+    PASS  mutants      2 of 2 items passed, 5594 s
+    PASS  ir           2 of 2 items passed, 5631 s
+    PASS  rtl          7 of 7 items passed, 6449 s
+    PASS  routing      5 of 5 items passed, 7364 s
+    PASS  drc          3 of 3 items passed, 7950 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 17 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sumo_topaz: 31 passed; not applicable: frozen, rebuilt, levels
+
+``report.json`` has ``release`` true and nothing in ``not_run``. The
+configuration lists no extra bench and no release-only fault, so the
+release bars judged the same benches and faults as the second run. Every
+figure of the report equals the second run's but the simulator's wall
+time (10.9 s against 10.0 s), and so do the routed database and the
+netlist (same SHA-256). The GDS differs from the second run's in 1,316
+bytes, all in the date stamps of its 329 library and structure headers;
+with those left out both files hash the same.
+
+The density deck printed the densities of the whole die; the window
+rules are judged by markers alone, and there were none::
+
+    Activ      Density % = 39.94%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 21.24%  [Min = 15.00%]
+    Metal1     Density % = 44.24%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 42.86%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 47.22%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 49.50%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 47.44%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 39.81%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % = 36.44%  [Min = 25.00%,  Max = 70.00%]
+
+The second run's density log gives the same figures. The run took 2 h
+13 min against the second run's 1 h 36 min: its decks started earlier
+and ran beside more of the timing, power and simulation sessions. The
+density deck took 6,070 s (4,286 s in the second run), the main deck
+1,586 s (1,074 s).
+
 Not checked
 -----------
 
 * No sign-off run at ``-j 4`` was made beside another large process, and
   the antenna check was not timed alone on the whole chip.
-* The ``--release`` run, which allows nothing open, was not made.
-* The densities of each layer are not printed by the density deck, which
-  passed with no marker; the figures of ``density_decap.rst`` and the
-  scratch estimate of the large fill (Metal2 to Metal5 42.9 to 49.5% of
-  the die, windows 30.5 to 70.7%) are the latest.
+* The density deck prints no density of a window, only its markers
+  (none); the scratch estimate of the large fill (windows 30.5 to 70.7% on
+  Metal2 to Metal5) is the latest figure for the windows.
