@@ -592,8 +592,8 @@ Open items and known limits
 
 * The chip is signed off: one ``make signoff`` of a clean checkout ended
   SIGNOFF PASS with every own script passing, and ``signoff/pending`` is
-  empty (``runs/signoff_closure.rst``).
-* No ``signoff run --release`` has been made.
+  empty (``runs/signoff_closure.rst``). The run with the release bars on
+  the same layout also ended SIGNOFF PASS.
 * The 8 pF load of the output port lies above the 16 mA pad's Liberty limit,
   though within its tables, and the 4 mA pads slew in 1.233 ns into
   0.66 pF at the slow corner, 0.033 ns above their limit

@@ -24,8 +24,9 @@ release rebuilds the same layout.
        four faulty macros over SPI
    * - Own scripts' fault tests (floorplan, pinout, antenna)
      - 22 of 22 pass
-   * - ``signoff run --release``
-     - not run
+   * - ``signoff run --release`` (``make signoff-release``)
+     - SIGNOFF PASS: 31 checks passed, 3 not applicable, nothing open
+       (clean checkout of 687a07f, same layout)
    * - Items in ``signoff/pending``
      - none
 
@@ -82,6 +83,12 @@ the layout it came from and the commit. The views of the release, from the
    * - ``sumo_topaz_pinout.csv``
      - 4,751
      - ``c552402a6a3e8190``
+
+The release run rebuilt the same routed database and netlist (same
+SHA-256); its views were not written. Its GDS differs from the one listed in the date stamps of its
+library and structure headers; the release run's GDS, written four hours
+later, hashes the same as this one once those stamps are left out
+(``runs/signoff_closure.rst``, *Release run*).
 
 The manifest names commit d811910 with the suffix ``-dirty``, because the
 layout build renders its picture into ``runs/sumo_topaz_final.png``; the
