@@ -84,8 +84,10 @@ the layout it came from and the commit. The views of the release, from the
      - 4,751
      - ``c552402a6a3e8190``
 
-The release run rebuilt the same routed database and netlist (same
-SHA-256); its views were not written. Its GDS differs from the one listed in the date stamps of its
+``make views`` on the release run's layout (clean checkout of 687a07f)
+wrote every file above but the GDS with the same size and SHA-256, and its
+manifest names the commit without ``-dirty``. Its GDS differs from the one
+listed in the date stamps of its
 library and structure headers; the release run's GDS, written four hours
 later, hashes the same as this one once those stamps are left out
 (``runs/signoff_closure.rst``, *Release run*).

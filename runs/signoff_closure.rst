@@ -345,7 +345,10 @@ figure of the report equals the second run's but the simulator's wall
 time (10.9 s against 10.0 s), and so do the routed database and the
 netlist (same SHA-256). The GDS differs from the second run's in 1,316
 bytes, all in the date stamps of its 329 library and structure headers;
-with those left out both files hash the same.
+with those left out both files hash the same. ``make views`` on this
+layout, after the run, wrote the netlist, LEF, the three SPEF, three SDC,
+three Liberty views and the pinout with the same size and SHA-256 as the
+second run's; its manifest names commit 687a07f without ``-dirty``.
 
 The density deck printed the densities of the whole die; the window
 rules are judged by markers alone, and there were none::
