@@ -377,3 +377,9 @@ Not checked
 * The density deck prints no density of a window, only its markers
   (none); the scratch estimate of the large fill (windows 30.5 to 70.7% on
   Metal2 to Metal5) is the latest figure for the windows.
+* The sign-off notes of the release run say what its comparisons left
+  out: ``equiv`` and ``rtl`` compare with ``scan_en`` at 0 and leave the
+  four scan outputs out (the gate-level scan simulations cover the chains),
+  and in ``rtl`` 571 of 32,891 compare points, in the Chien evaluator,
+  rest on 20,000 random cycles rather than a proof, as in
+  ``signoff_whole.rst``.
