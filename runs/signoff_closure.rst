@@ -369,11 +369,21 @@ and ran beside more of the timing, power and simulation sessions. The
 density deck took 6,070 s (4,286 s in the second run), the main deck
 1,586 s (1,074 s).
 
+After the release run and ``make views``, ``make signoff-antenna`` ran
+the antenna check alone on the release run's GDS, with 8 threads::
+
+    check-antenna    wall 6063 s  peak tree  8.3 GB  peak in use  9.1 GB  swap 0.0 GB  exit 0
+    Antenna check: PASS, 0 markers over 31 rules
+
+Alone it took 1 h 41 min, against 2 h 7 min beside two other antenna
+decks, so a ``make signoff`` with the machine otherwise idle takes about
+3 h 25 min (layout, then the antenna check with the other checks beside
+it, then the sign-off run) on this machine.
+
 Not checked
 -----------
 
-* No sign-off run at ``-j 4`` was made beside another large process, and
-  the antenna check was not timed alone on the whole chip.
+* No sign-off run at ``-j 4`` was made beside another large process.
 * The density deck prints no density of a window, only its markers
   (none); the scratch estimate of the large fill (windows 30.5 to 70.7% on
   Metal2 to Metal5) is the latest figure for the windows.
