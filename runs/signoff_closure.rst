@@ -376,9 +376,9 @@ the antenna check alone on the release run's GDS, with 8 threads::
     Antenna check: PASS, 0 markers over 31 rules
 
 Alone it took 1 h 41 min, against 2 h 7 min beside two other antenna
-decks, so a ``make signoff`` with the machine otherwise idle takes about
-3 h 25 min (layout, then the antenna check with the other checks beside
-it, then the sign-off run) on this machine.
+decks. With the second run's layout (160 s) and sign-off run (5,760 s),
+a ``make signoff`` with the machine otherwise idle would take about
+3 h 20 min; this sum was not run as one target.
 
 Not checked
 -----------
