@@ -36,10 +36,10 @@ module tb_sumo_topaz;
   localparam int WRITE_EFFECT = 6;
   localparam int OUTPUT_STOP = 3;
 
-  // MBIST operations, one a cycle over 2048 addresses
-  localparam int MARCH_CYCLES = 10 * 2048;
-  localparam int CHECKER_CYCLES = 4 * 2048;
-  localparam int MBIST_OVERHEAD = 512;
+  // MBIST runs in core cycles, from the START edge to the DONE edge
+  localparam int BOTH_RUN = 28705;
+  localparam int CHECKER_RUN = 8207;
+  localparam int SECOND_START = 3000;
 
   // Clocks and interface timing in ps
   localparam longint RX_PERIOD_PS = 15150;
@@ -167,6 +167,9 @@ module tb_sumo_topaz;
 
   // Shared state of the drivers and monitors
   longint core_edges = 0;
+  int irq_rises = 0;
+  int irq_rises_taken = 0;
+  longint irq_rise_edges [$];
   longint last_rx_edge_ps = 0;
   bit [31:0] random_state = 32'h1234_5678;
   int rx_sent = 0;
@@ -387,6 +390,13 @@ module tb_sumo_topaz;
 
   always @(posedge core_clk)
     core_edges <= core_edges + 1;
+
+  // Note the core edge that raised irq
+  always @(posedge irq)
+    if (irq === 1'b1) begin
+      irq_rise_edges.push_back(edges_by(now_ps()));
+      irq_rises++;
+    end
 
   // The forwarded clock must rise with core_clk
   always @(posedge out_clk) begin
@@ -1309,36 +1319,58 @@ module tb_sumo_topaz;
   endtask
 
   // MBIST entered mid-cluster, runs on every macro, and left with a cluster arriving
-  task automatic mbist_run(bit [1:0] algorithm, int operations);
-    longint start_edge;
-    longint done_edge;
+  task automatic mbist_start(bit [1:0] algorithm);
+    if (irq_rises != irq_rises_taken)
+      fail($sformatf("irq rose %0d times between MBIST runs", irq_rises - irq_rises_taken));
     write(REG_IRQ_STATUS, IRQ_MBIST_DONE);
     write(REG_IRQ_ENABLE, IRQ_MBIST_DONE);
     write_marked(REG_MBIST_CTRL, MBIST_START | algorithm);
-    start_edge = mark_edge;
     expect_reg(REG_MBIST_STATUS, MBIST_BUSY, 16'hFFFF, "MBIST running");
     expect_reg(REG_MBIST_CTRL, {14'h0, algorithm}, 16'hFFFF, "MBIST_CTRL while running");
+  endtask
 
-    // A second START in the run is ignored
-    write(REG_MBIST_CTRL, MBIST_START | algorithm);
-    wait (irq === 1'b1);
-    done_edge = core_edges;
-    note($sformatf("MBIST ALG %0d done %0d core cycles after START", algorithm, done_edge - start_edge));
-    if (done_edge - start_edge < operations || done_edge - start_edge > operations + MBIST_OVERHEAD)
-      fail($sformatf("MBIST ALG %0d took %0d core cycles, expected %0d to %0d", algorithm,
-                     done_edge - start_edge, operations, operations + MBIST_OVERHEAD));
+  // The run's own START must take effect within WRITE_EFFECT cycles of its bit
+  // 31, and irq rises one cycle after the DONE edge.
+  task automatic mbist_done(longint start_mark, int length, string what, output longint irq_edge);
+    longint cycles;
+    wait (irq_rises > irq_rises_taken);
+    irq_edge = irq_rise_edges[irq_rises_taken];
+    irq_rises_taken++;
+    cycles = irq_edge - start_mark;
+    note($sformatf("MBIST %s: irq rose %0d core cycles after bit 31 of START, run of %0d cycles", what, cycles,
+                   length));
+    if (cycles < length + 2 || cycles > length + 1 + WRITE_EFFECT)
+      fail($sformatf("MBIST %s: irq rose %0d core cycles after bit 31 of START, expected %0d to %0d", what, cycles,
+                     length + 2, length + 1 + WRITE_EFFECT));
+  endtask
 
-    // Fault-free macros
-    expect_reg(REG_MBIST_STATUS, MBIST_DONE, 16'hFFFF, "after the MBIST run");
-    expect_reg(REG_MBIST_FAILMAP, 16'h0000, 16'hFFFF, "MBIST_FAILMAP");
-    expect_reg(REG_LOG_INFO, 16'h0000, 16'h8000, "LOG_INFO.VALID");
-    expect_reg(REG_IRQ_STATUS, IRQ_MBIST_DONE, IRQ_MBIST_DONE, "IRQ_STATUS.MBIST_DONE");
+  // Fault-free macros, DONE alone, and the interrupt cleared
+  task automatic mbist_result(string what);
+    expect_reg(REG_MBIST_STATUS, MBIST_DONE, 16'hFFFF, {"MBIST_STATUS after ", what});
+    expect_reg(REG_MBIST_FAILMAP, 16'h0000, 16'hFFFF, {"MBIST_FAILMAP after ", what});
+    expect_reg(REG_LOG_INFO, 16'h0000, 16'h8000, {"LOG_INFO.VALID after ", what});
+    expect_reg(REG_IRQ_STATUS, IRQ_MBIST_DONE, IRQ_MBIST_DONE, {"IRQ_STATUS.MBIST_DONE after ", what});
     if (mbist_fail !== 1'b0)
-      fail("mbist_fail high after a run on fault-free macros");
+      fail($sformatf("mbist_fail high after %s on fault-free macros", what));
     write(REG_IRQ_STATUS, IRQ_MBIST_DONE);
-    write(REG_IRQ_ENABLE, 16'h0000);
+    expect_reg(REG_IRQ_STATUS, 16'h0000, IRQ_MBIST_DONE, {"IRQ_STATUS.MBIST_DONE cleared after ", what});
     if (irq !== 1'b0)
-      fail("irq high after MBIST_DONE was cleared");
+      fail($sformatf("irq high after MBIST_DONE was cleared after %s", what));
+  endtask
+
+  // A START with another algorithm in the run must change nothing
+  task automatic mbist_run(bit [1:0] algorithm, bit [1:0] second, int length);
+    longint start_mark;
+    longint irq_edge;
+    string what;
+    what = $sformatf("ALG %0d run with a START of ALG %0d in it", algorithm, second);
+    mbist_start(algorithm);
+    start_mark = mark_edge;
+    wait_edge(start_mark + SECOND_START);
+    write(REG_MBIST_CTRL, MBIST_START | second);
+    expect_reg(REG_MBIST_STATUS, MBIST_BUSY, 16'hFFFF, {"MBIST_STATUS after a second START in the ", what});
+    mbist_done(start_mark, length, what, irq_edge);
+    mbist_result(what);
   endtask
 
   task automatic test_mbist();
@@ -1391,9 +1423,14 @@ module tb_sumo_topaz;
         rx_abort = 1'b1;
         check_dropped("after MBIST entry");
 
-        // Runs on the fault-free macros
-        mbist_run(2'd0, MARCH_CYCLES + CHECKER_CYCLES);
-        mbist_run(2'd2, CHECKER_CYCLES);
+        // Runs on the fault-free macros, each with a START of another algorithm in it
+        irq_rises_taken = irq_rises;
+        mbist_run(2'd3, 2'd1, BOTH_RUN);
+        mbist_run(2'd2, 2'd1, CHECKER_RUN);
+        mbist_run(2'd0, 2'd1, BOTH_RUN);
+        if (irq_rises != irq_rises_taken)
+          fail($sformatf("irq rose %0d times after the last MBIST run", irq_rises - irq_rises_taken));
+        write(REG_IRQ_ENABLE, 16'h0000);
 
         // Leave the mode, then start a clean cluster
         write(REG_CTRL, 16'h0000);
