@@ -200,6 +200,7 @@ module tb_sumo_topaz;
   longint csn_rise_ps = 0;
   int mark_count = 0;
   longint mark_edge = 0;
+  longint mark_ps = 0;
   int spi_edges = 0;
 
   // Time and clock arithmetic
@@ -589,6 +590,7 @@ module tb_sumo_topaz;
       spi_edges = i + 1;
       if (i == 31 && mark) begin
         mark_edge = core_edges;
+        mark_ps = now_ps();
         mark_count++;
       end
       #(SPI_HALF_PS);
@@ -632,6 +634,35 @@ module tb_sumo_topaz;
   task automatic write_marked(bit [6:0] address, bit [15:0] data);
     bit [15:0] previous;
     reg_write(address, data, 1'b1, previous);
+  endtask
+
+  // Marked write with bit 31 a given number of core cycles after that of the
+  // last marked write, at the same offset from its core edge. The crossing
+  // then takes as many cycles as it did for that write, so the write takes
+  // effect exactly that number of cycles after the other one did.
+  task automatic write_placed(bit [6:0] address, bit [15:0] data, longint cycles);
+    longint target_edge;
+    longint offset;
+    longint start;
+    bit [15:0] previous;
+    target_edge = mark_edge + cycles;
+    offset = mark_ps - core_edge_ps(mark_edge);
+
+    // Start the frame so that its 32nd rising edge lands on the target
+    spi_acquire();
+    start = core_edge_ps(target_edge) + offset - (2 * 31 + 1) * SPI_HALF_PS;
+    if (start < now_ps() || start < csn_rise_ps + CSN_GAP_PS)
+      fail($sformatf("write to 0x%02h cannot be placed at core edge %0d, its frame would start too early", address,
+                     target_edge));
+    #(start - now_ps());
+    spi_frame(1'b1, address, data, 32, 1'b1, previous);
+    spi_release();
+
+    note($sformatf("write of 0x%04h to 0x%02h placed with bit 31 at core edge %0d + %0d ps, aimed at %0d + %0d ps",
+                   data, address, mark_edge, mark_ps - core_edge_ps(mark_edge), target_edge, offset));
+    if (mark_edge != target_edge || mark_ps - core_edge_ps(mark_edge) != offset)
+      fail($sformatf("write to 0x%02h missed its place: bit 31 at core edge %0d + %0d ps, not %0d + %0d ps", address,
+                     mark_edge, mark_ps - core_edge_ps(mark_edge), target_edge, offset));
   endtask
 
   task automatic expect_reg(bit [6:0] address, bit [15:0] expected, bit [15:0] mask, string what);
@@ -1373,6 +1404,44 @@ module tb_sumo_topaz;
     mbist_result(what);
   endtask
 
+  // START taking effect a given number of cycles after the DONE edge of a
+  // checkerboard run. Up to the DONE edge itself the run is busy and the
+  // START must be ignored, and one cycle later it must begin a new run.
+  task automatic mbist_start_at_end(int offset);
+    longint first_mark;
+    longint first_irq;
+    longint second_mark;
+    longint second_irq;
+    string what;
+    what = $sformatf("checkerboard run with a START %0d cycles after its DONE edge", offset);
+    mbist_start(2'd2);
+    first_mark = mark_edge;
+    write_placed(REG_MBIST_CTRL, MBIST_START | 16'h0002, CHECKER_RUN + offset);
+    second_mark = mark_edge;
+    mbist_done(first_mark, CHECKER_RUN, what, first_irq);
+    note($sformatf("START took effect %0d cycles after bit 31 if the run took %0d, the placed one %0d after DONE",
+                   first_irq - first_mark - CHECKER_RUN - 1, CHECKER_RUN, offset));
+
+    // Ignored up to the DONE edge
+    if (offset <= 0) begin
+      mbist_result(what);
+      return;
+    end
+
+    // A new run of its own length from the first cycle after the end
+    expect_reg(REG_MBIST_STATUS, MBIST_BUSY, 16'hFFFF, {"MBIST_STATUS in the run started by a ", what});
+    expect_reg(REG_IRQ_STATUS, IRQ_MBIST_DONE, IRQ_MBIST_DONE, {"IRQ_STATUS.MBIST_DONE of the ", what});
+    write(REG_IRQ_STATUS, IRQ_MBIST_DONE);
+    expect_reg(REG_IRQ_STATUS, 16'h0000, IRQ_MBIST_DONE, {"IRQ_STATUS.MBIST_DONE cleared in the run after the ", what});
+    if (irq !== 1'b0)
+      fail($sformatf("irq high after MBIST_DONE was cleared in the run after the %s", what));
+    mbist_done(second_mark, CHECKER_RUN, "run started in the first cycle after the previous run", second_irq);
+    if (second_irq - second_mark != first_irq - first_mark)
+      fail($sformatf("MBIST run started in the first cycle after a run: irq rose %0d cycles after bit 31, not %0d",
+                     second_irq - second_mark, first_irq - first_mark));
+    mbist_result("the run started in the first cycle after the previous run");
+  endtask
+
   task automatic test_mbist();
     int first;
     int second;
@@ -1428,6 +1497,11 @@ module tb_sumo_topaz;
         mbist_run(2'd3, 2'd1, BOTH_RUN);
         mbist_run(2'd2, 2'd1, CHECKER_RUN);
         mbist_run(2'd0, 2'd1, BOTH_RUN);
+
+        // START in the cycle before the end of a run, in its last cycle, and in the first cycle after it
+        mbist_start_at_end(-1);
+        mbist_start_at_end(0);
+        mbist_start_at_end(1);
         if (irq_rises != irq_rises_taken)
           fail($sformatf("irq rose %0d times after the last MBIST run", irq_rises - irq_rises_taken));
         write(REG_IRQ_ENABLE, 16'h0000);
