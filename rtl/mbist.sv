@@ -183,7 +183,7 @@ module mbist (
   logic [10:0] seq_address;
   logic        seq_phase;
   logic [3:0]  last_step;
-  logic        start_accept;
+  logic        march_only;
   logic        abandon;
   logic        issue;
   logic        op_read;
@@ -205,9 +205,8 @@ module mbist (
   logic        halt_prev;
   logic        finish;
 
-  assign start_accept = start & active & ~running;
   assign abandon = running & (mode_state != ModeActive);
-  assign last_step = (alg == 2'd1) ? 4'd5 : 4'd9;
+  assign last_step = march_only ? 4'd5 : 4'd9;
   assign issue = running & issuing & ~halted & (gap == 2'd0);
 
   assign op_read = element_reads(seq_step) & ~seq_phase;
@@ -251,12 +250,14 @@ module mbist (
       seq_step <= '0;
       seq_address <= '0;
       seq_phase <= 1'b0;
+      march_only <= 1'b0;
     end else begin
       halt_prev <= halted;
-      if (start_accept) begin
+      if (start) begin
         running <= 1'b1;
         issuing <= 1'b1;
         gap <= '0;
+        march_only <= (alg == 2'd1);
         seq_step <= (alg == 2'd2) ? 4'd6 : 4'd0;
         seq_address <= '0;
         seq_phase <= 1'b0;
@@ -415,7 +416,7 @@ module mbist (
       fifo_read_ptr <= 1'b0;
       fifo_count <= '0;
       halted <= 1'b0;
-    end else if (abandon || start_accept) begin
+    end else if (abandon || start) begin
       slot_mask[0] <= '0;
       slot_mask[1] <= '0;
       fifo_write_ptr <= 1'b0;
@@ -440,6 +441,17 @@ module mbist (
     end
   end
 
+  // The register file passes on a START only in MBIST mode with no run busy, and a LOG_POP only with an entry in the log
+  start_when_idle : assert property (
+    @(posedge clk) disable iff (!rst_n)
+      !start || (active && !running)
+  );
+
+  pop_when_valid : assert property (
+    @(posedge clk) disable iff (!rst_n)
+      !log_pop || log_valid
+  );
+
   fifo_no_overflow : assert property (
     @(posedge clk) disable iff (!rst_n)
       !any_fail || fifo_count != 2'd2 || (log_push && head_last)
@@ -452,9 +464,7 @@ module mbist (
   logic [63:0] entry_bits [4];
   logic [1:0]  log_head;
   logic [1:0]  log_tail;
-  logic        log_take;
 
-  assign log_take = log_pop & (log_count != 3'd0);
   assign log_tail = log_head + log_count[1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -467,7 +477,7 @@ module mbist (
         entry_address[e] <= '0;
         entry_bits[e] <= '0;
       end
-    end else if (start_accept) begin
+    end else if (start) begin
       log_head <= '0;
       log_count <= '0;
     end else begin
@@ -477,10 +487,10 @@ module mbist (
         entry_address[log_tail] <= slot_address[fifo_read_ptr];
         entry_bits[log_tail] <= slot_bits[fifo_read_ptr][head_macro];
       end
-      if (log_take) begin
+      if (log_pop) begin
         log_head <= log_head + 2'd1;
       end
-      log_count <= log_count + {2'd0, log_push} - {2'd0, log_take};
+      log_count <= log_count + {2'd0, log_push} - {2'd0, log_pop};
     end
   end
 
@@ -500,7 +510,7 @@ module mbist (
       failmap <= '0;
     end else begin
       run_end <= finish;
-      if (start_accept) begin
+      if (start) begin
         done <= 1'b0;
         fail <= 1'b0;
         failmap <= '0;

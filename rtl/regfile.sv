@@ -137,13 +137,15 @@ module regfile (
   end
 
   // Command pulses
+  // Each command is decided against the state of the cycle in which it is written. The pulse reaches
+  // the memory test a cycle later, when a run may just have ended or an entry just entered the log.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_start <= 1'b0;
       log_pop <= 1'b0;
     end else begin
-      mbist_start <= write_event & (spi_address == AddrMbistCtrl) & spi_write_data[15];
-      log_pop <= write_event & (spi_address == AddrLogPop);
+      mbist_start <= write_event & (spi_address == AddrMbistCtrl) & spi_write_data[15] & mbist_active & ~mbist_busy;
+      log_pop <= write_event & (spi_address == AddrLogPop) & log_valid;
     end
   end
 

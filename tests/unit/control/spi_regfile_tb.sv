@@ -27,6 +27,13 @@ module spi_regfile_tb;
   logic [1:0]  mbist_alg;
   logic        log_pop;
   logic        run_end = 1'b0;
+  logic        engine_active = 1'b0;
+  logic        engine_busy = 1'b0;
+  logic        end_at_write = 1'b0;
+  logic        log_entry = 1'b1;
+  logic        enter_at_write = 1'b0;
+  logic        mbist_busy;
+  logic        log_valid;
 
   int errors = 0;
   int starts = 0;
@@ -51,6 +58,10 @@ module spi_regfile_tb;
 
   // Let a status set meet an SPI write in the same cycle when asked
   assign cluster_decoded = decoded_pulse | (collide & u_regfile.write_event);
+
+  // End a run, or let an entry enter an empty log, in the cycle of a write when asked
+  assign mbist_busy = engine_busy | (end_at_write & u_regfile.write_event);
+  assign log_valid = log_entry & ~(enter_at_write & u_regfile.write_event);
 
   regfile u_regfile (
     .clk              (clk),
@@ -78,8 +89,8 @@ module spi_regfile_tb;
     .mbist_start      (mbist_start),
     .mbist_alg        (mbist_alg),
     .log_pop          (log_pop),
-    .mbist_active     (1'b0),
-    .mbist_busy       (1'b0),
+    .mbist_active     (engine_active),
+    .mbist_busy       (mbist_busy),
     .mbist_done       (1'b1),
     .mbist_run_end    (run_end),
     .mbist_fail       (1'b1),
@@ -87,7 +98,7 @@ module spi_regfile_tb;
     .mbist_stalled    (1'b0),
     .log_count        (3'd2),
     .mbist_failmap    (12'hA05),
-    .log_valid        (1'b1),
+    .log_valid        (log_valid),
     .log_macro        (4'd11),
     .log_step         (4'd7),
     .log_address      (11'd1999),
@@ -147,6 +158,38 @@ module spi_regfile_tb;
     frame(1'b0, address, 16'hFFFF, 32, -1, data);
     if (data !== value) begin
       $display("ERROR: %s: register %02h reads %04h, expected %04h", what, address, data, value);
+      errors++;
+    end
+  endtask
+
+  // Write START in the given memory-test state and count what reaches the engine
+  task automatic check_start(input logic active, input logic busy, input logic ending, input bit expected,
+                             input string when);
+    int earlier;
+    earlier = starts;
+    engine_active = active;
+    engine_busy = busy;
+    end_at_write = ending;
+    write_register(7'h10, 16'h8003);
+    engine_busy = 1'b0;
+    end_at_write = 1'b0;
+    if (starts - earlier != int'(expected)) begin
+      $display("ERROR: START %s: %0d passed on, expected %0d", when, starts - earlier, expected);
+      errors++;
+    end
+  endtask
+
+  // Write LOG_POP in the given log state and count what reaches the log
+  task automatic check_pop(input logic entry, input logic entering, input bit expected, input string when);
+    int earlier;
+    earlier = pops;
+    log_entry = entry;
+    enter_at_write = entering;
+    write_register(7'h19, 16'h0000);
+    log_entry = 1'b1;
+    enter_at_write = 1'b0;
+    if (pops - earlier != int'(expected)) begin
+      $display("ERROR: LOG_POP %s: %0d passed on, expected %0d", when, pops - earlier, expected);
       errors++;
     end
   endtask
@@ -276,6 +319,7 @@ module spi_regfile_tb;
     expect_register(7'h03, 16'h0009, "DECODED set and cleared together");
 
     $display("memory test commands");
+    engine_active = 1'b1;
     write_register(7'h10, 16'h8002);
     expect_register(7'h10, 16'h0002, "MBIST_CTRL reads START as zero");
     write_register(7'h10, 16'h0001);
@@ -297,6 +341,16 @@ module spi_regfile_tb;
       errors++;
     end
     $display("log popped %0d times by two LOG_POP writes", pops);
+
+    $display("commands decided in the cycle of their write");
+    check_start(1'b0, 1'b0, 1'b0, 1'b0, "outside MBIST mode");
+    check_start(1'b1, 1'b1, 1'b0, 1'b0, "during a run");
+    check_start(1'b1, 1'b0, 1'b1, 1'b0, "in the last cycle of a run");
+    check_start(1'b1, 1'b0, 1'b0, 1'b1, "after the end of a run");
+    check_pop(1'b0, 1'b0, 1'b0, "with the log empty");
+    check_pop(1'b1, 1'b1, 1'b0, "with the log empty as an entry enters");
+    check_pop(1'b1, 1'b0, 1'b1, "with an entry in the log");
+    $display("%0d starts and %0d pops passed on", starts, pops);
 
     if (errors == 0) begin
       $display("SPI REGFILE TEST PASS");
