@@ -44,9 +44,11 @@ set_output_delay -clock out_clk -max 5.0 $out_outputs
 set_output_delay -clock out_clk -min 0.0 $out_outputs
 
 # SPI, against the spi_sck pin
+# A mode 0 master changes spi_mosi and spi_csn after the falling edge of spi_sck, half a period
+# before the rising edge that samples them, so the inputs count from the falling edge.
 set spi_inputs [get_ports {spi_mosi spi_csn}]
-set_input_delay -clock spi_sck -max 20.0 $spi_inputs
-set_input_delay -clock spi_sck -min 0.0 $spi_inputs
+set_input_delay -clock spi_sck -clock_fall -max 20.0 $spi_inputs
+set_input_delay -clock spi_sck -clock_fall -min 0.0 $spi_inputs
 set_output_delay -clock spi_sck -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
