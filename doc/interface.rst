@@ -179,7 +179,9 @@ SPI
 
 SPI runs in mode 0 (``spi_sck`` low when idle, data sampled on the rising
 edge), most significant bit first, up to 20 MHz. A frame is 32 bits, framed
-by ``spi_csn`` low. Input and output delays are 20 ns against ``spi_sck``.
+by ``spi_csn`` low. ``spi_mosi`` and ``spi_csn`` have 0 to 20 ns of input
+delay after the falling edge of ``spi_sck``, on which a mode 0 master changes
+them, and ``spi_miso`` has 20 ns of output delay against the rising edge.
 ``spi_csn`` must stay high for at least 100 ns between frames.
 
 .. list-table::
@@ -277,7 +279,9 @@ values are zero unless stated.
      - ``MBIST_CTRL``
      - RW
      - bits 1:0 ``ALG`` (0 or 3 both, 1 March C- only, 2 checkerboard only),
-       bit 15 ``START`` (write 1 to start a run; reads 0)
+       bit 15 ``START`` (write 1 to start a run; reads 0). A write during a
+       run changes ``ALG`` but not the run, which keeps the algorithm of its
+       own ``START``
    * - 0x11
      - ``MBIST_STATUS``
      - RO
@@ -302,11 +306,20 @@ values are zero unless stated.
    * - 0x19
      - ``LOG_POP``
      - WO
-     - any write removes the head entry
+     - any write removes the head entry, and does nothing while the log is
+       empty
 
 The counters 0x06 to 0x0A are updated together when the decoding of a
 cluster ends, at the same edge as ``CLUSTERS`` and ``IRQ_STATUS.DECODED``.
-``irq`` is high while any bit of ``IRQ_STATUS AND IRQ_ENABLE`` is set.
+``IRQ_STATUS.LDC_FAIL`` is set with ``DECODED`` when the cluster has an
+uncorrectable LDC codeword (``LDC_FAILED`` not zero). ``irq`` is high while
+any bit of ``IRQ_STATUS AND IRQ_ENABLE`` is set.
+
+In ``STATUS``, ``BUF0_BUSY`` and ``BUF1_BUSY`` are set from the ``rx_sync``
+that claims the buffer until its last word leaves or the cluster is dropped.
+``RX_ACTIVE`` is set while a cluster is being written, ``DECODING`` from the
+reference edge to the end of decoding, and ``OUTPUT_ACTIVE`` from the first
+word to the last. Each edge lies within a few cycles of its event.
 
 Macros are numbered 0 to 4 for the banks of buffer 0, 5 for its small macro,
 6 to 10 for the banks of buffer 1 and 11 for its small macro.
@@ -317,17 +330,25 @@ MBIST
 Set ``CTRL.MBIST_MODE`` to enter MBIST mode. Entry drops every cluster in
 the chip, and ``STATUS.MBIST_ACTIVE`` is set once the macros are switched to
 their BIST ports. Write ``MBIST_CTRL`` with ``START`` set to begin a run.
-``BUSY`` is set from the start to the end of the run, and ``DONE`` and
-``IRQ_STATUS.MBIST_DONE`` at its end. ``FAIL``, ``MBIST_FAILMAP`` and the
-``mbist_fail`` pin keep the result of the last run until the next ``START``,
-which also empties the log. When a failing read finds the log full, the run
-stalls (``STALLED``) until an entry is popped. Read the head entry from
-``LOG_INFO`` to ``LOG_BITS3`` and write ``LOG_POP``, until ``LOG_INFO.VALID``
-is clear. Clear ``CTRL.MBIST_MODE`` to leave the mode; a run still going is
-abandoned. Entering and leaving the mode each take 16 core cycles. A ``START``
-before ``MBIST_ACTIVE`` is set, or during a run, is ignored. A run
-takes 28,705 core cycles with both algorithms and no stalls (20,501 for
-March C- alone and 8,207 for the checkerboard).
+``BUSY`` is set from the start to the end of the run, and ``DONE`` at its
+end, with ``IRQ_STATUS.MBIST_DONE`` one cycle after ``DONE``. ``DONE``,
+``FAIL``, ``MBIST_FAILMAP`` and the ``mbist_fail`` pin keep the result of the
+last run until the next ``START``, which also empties the log. When a failing
+read finds the log full, the run stalls (``STALLED``) until an entry is
+popped. Read the head entry from ``LOG_INFO`` to ``LOG_BITS3`` and write
+``LOG_POP``, until ``LOG_INFO.VALID`` is clear. A ``START`` before
+``MBIST_ACTIVE`` is set, or during a run, is ignored, and a run carries out
+the algorithm of its own ``START``.
+
+A run takes 28,705 core cycles with both algorithms and no stalls (20,501 for
+March C- alone and 8,207 for the checkerboard). These count from the edge on
+which the ``START`` write takes effect in the register file to the edge that
+sets ``DONE``, and ``BUSY`` is high for one cycle less.
+
+Clear ``CTRL.MBIST_MODE`` to leave the mode. Entering and leaving the mode
+each take 16 core cycles. A run still going is abandoned. ``BUSY`` clears,
+``DONE`` and ``IRQ_STATUS.MBIST_DONE`` stay clear, and ``FAIL``,
+``MBIST_FAILMAP`` and the log keep what the run had found.
 
 When requests meet
 ------------------
@@ -346,6 +367,11 @@ When requests meet
      - old or new value; the order is free
    * - ``START`` written in the cycle that a run ends
      - ignored, since the run is still busy
+   * - ``CTRL.RX_SRST``, ``CTRL.DEC_SRST`` or ``CTRL.MBIST_MODE`` taking
+       effect within a cycle of a cluster's reference edge or of its
+       ``rx_sync``
+     - the cluster is handled as if it had ended (or begun) just before or
+       just after the change; which one is free
    * - ``CTRL.MBIST_MODE`` set during a cluster
      - every cluster in the chip is dropped (input, decode and output);
        ``out_valid`` falls within 3 core cycles
@@ -371,9 +397,10 @@ No port accepts a transfer while the logic behind it is in reset.
      - Resets every register of the chip to its reset value, frees both
        buffers, stops the output at once and clears the SPI frame logic. The
        core and rx domains leave reset two of their own clock edges after
-       ``rst_n`` rises. The first SPI frame that begins after ``rst_n`` rises
-       is taken whole. A frame cut by ``rst_n`` is lost, and the rest of it is
-       ignored, since it has fewer than 32 edges.
+       ``rst_n`` rises, and the third ``rx_clk`` edge after ``rst_n`` rises is
+       the first that takes a byte. The first SPI frame that begins after
+       ``rst_n`` rises is taken whole. A frame cut by ``rst_n`` is lost, and
+       the rest of it is ignored, since it has fewer than 32 edges.
    * - ``CTRL.RX_SRST`` = 1
      - Holds ``rx_port``, both sides of the input FIFO and the writer's
        cluster in progress in reset. The cluster in progress is dropped and

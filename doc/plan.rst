@@ -170,6 +170,12 @@ never depends on the errors, so the schedule is the same for every cluster.
 RTL assertions check that ``kes`` and the Chien search are idle at every slot
 boundary and that the lanes finish each codeword within its slot.
 
+``decode_ctrl`` meets the byte writer with one-cycle ``fill_start``,
+``fill_done`` and ``fill_abort`` pulses that name the buffer on
+``fill_buffer``. Its counters are valid in the cycle of ``cluster_decoded``,
+and ``out_buffer`` names the buffer to the output port from the cycle after
+``out_start``.
+
 Decode schedule
 ---------------
 
@@ -191,8 +197,11 @@ Every time below counts core cycles from the *reference edge*, the
    * - LDC decode, 304 codewords through four stages
      - 4,266
      - 307 slots, 39,296 cycles
-   * - Decode ends, counters updated
+   * - Decode ends (``cluster_decoded``)
      - 43,562
+     -
+   * - Counters, ``CLUSTERS`` and ``IRQ_STATUS.DECODED`` change
+     - 43,563
      -
    * - First output word
      - N = 45,000
@@ -201,12 +210,12 @@ Every time below counts core cycles from the *reference edge*, the
 ``decode_ctrl`` launches the first output word on the N-th core edge after
 the reference edge, N = 45,000, whatever the cluster holds. The last
 write-back window ends at cycle 43,497. Each cycle added to the slot moves
-the end of decoding by 334 cycles (27 + 307 slots), so the margin of 1,438
-cycles between the end of decoding and N leaves room for four more pipeline
+the end of decoding by 334 cycles (27 + 307 slots), so the margin of 1,437
+cycles between the counters' update and N leaves room for four more pipeline
 registers in the lanes or the Chien search. ``out_port`` starts its reads
 OUT_LEAD = 8 cycles ahead of the first word. At LANES = 4 the same schedule
-gives N = 24,000, with the map at 1,808, the LDC decode at 2,592 and the end
-of decoding at 22,854.
+gives N = 24,000, with the map at 1,808, the LDC decode at 2,592, the end
+of decoding at 22,854 and the counters' update at 22,855.
 
 Latency reference
    In simulation the reference edge is the third ``core_clk`` rising edge
