@@ -171,9 +171,12 @@ The chip needs no register write to decode. After reset ``CTRL`` is zero,
 so every cluster that arrives on ``rx_data`` is decoded and sent. With
 ``rx_clk`` at 66 MHz its first word leaves at most 45,006 core cycles after
 its last byte is taken at the pad, the same for every cluster, and its
-32,832 words leave on consecutive ``out_clk`` cycles. The testbench measured
-45,006 cycles in every run and 56.38 MB/s of user data with clusters back
-to back at 66 MHz (``runs/signoff_final.rst``).
+32,832 words leave on consecutive ``out_clk`` cycles. In the testbench every
+first word left exactly 45,000 core cycles after the cluster's reference
+edge (``plan.rst``, *Decode schedule*), which is 45,004 or 45,005 core edges
+after the pad edge as the ``rx_clk`` phase drifts. The bench reports this
+as 45,006, the bound N + 6, for every cluster. It measured 56.38 MB/s of user
+data with clusters back to back at 66 MHz (``runs/signoff_final.rst``).
 
 SPI runs in mode 0, most significant bit first, with 32-bit frames framed by
 ``spi_csn`` low. Keep ``spi_csn`` high for at least 100 ns between frames.
@@ -249,7 +252,7 @@ receiver's margin.
      - output delay 0.0 ns minimum, 5.0 ns maximum
      - 8 pF, also on ``out_clk``
    * - ``spi_mosi``, ``spi_csn``
-     - ``spi_sck`` rising
+     - ``spi_sck`` falling (sampled on the rising edge)
      - input delay 0 to 20 ns
      -
    * - ``spi_miso``
