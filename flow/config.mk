@@ -66,6 +66,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CORE_TREE_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 export OUTPUT_DELAY_CELLS = sg13g2_dlygate4sd3_1
 export HOLD_SLACK_MARGIN = 0.1
+# Sign-off's slow corner takes 12% more wire capacitance than the layout's
+# extraction, which weighs most on long wires from small drivers, so repair
+# aims past zero setup by the same margin as hold.
+export SETUP_SLACK_MARGIN = 0.1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -7,7 +7,8 @@ set tie_master sg13g2_tiehi
 # Delay cells between each scan input pad and its chain's first flop. The
 # chain heads on the rx_clk tree missed hold from the port by 0.14 to 0.30 ns
 # in shift mode, and one cell gives only 0.24 ns at the fast corner and
-# 0.55 ns at the slow one, so each chain takes two.
+# 0.55 ns at the slow one, so each chain takes two. A head on the core tree
+# needs about 2 ns more, which hold repair adds after the two cells.
 set head_delay_master sg13g2_dlygate4sd3_1
 set head_delay_stages 2
 set clock_pads {pad_core_clk pad_rx_clk pad_spi_sck}
@@ -211,16 +212,16 @@ set lockups 0
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_net [pad_net pad_scan_in$chain p2c scan_in_core_$chain]
-    set head_objects [list $previous_net]
+    set head_delays {}
     lassign [lindex $chains $chain 0 1 0] first_inst first_x first_y
     for {set stage 0} {$stage < $head_delay_stages} {incr stage} {
         set head [odb::dbInst_create $block [$db findMaster $head_delay_master] scan_in_delay_${chain}_$stage]
         $head setLocation $first_x $first_y
         $head setPlacementStatus PLACED
         [$head findITerm A] connect $previous_net
+        lappend head_delays $head
         set previous_net [odb::dbNet_create $block scan_in_delayed_${chain}_$stage]
         [$head findITerm X] connect $previous_net
-        lappend head_objects $head $previous_net
     }
     set previous {}
     set position 0
@@ -298,9 +299,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     lappend lengths $length
 
-    # Keep repair from buffering the head, which would replace its delay cells
-    foreach object $head_objects {
-        $object setDoNotTouch 1
+    # Keep repair from removing the delay cells
+    # Their nets stay free, so that repair can buffer the long wire from the pad and pad the hold
+    # of a head on the core tree.
+    foreach head $head_delays {
+        $head setDoNotTouch 1
     }
 }
 close $chain_file
