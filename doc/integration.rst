@@ -320,7 +320,8 @@ with test software reading the failures over SPI. Keep ``test_mode`` low.
    next ``START``. Empty the log as in step 3.
 5. Write ``CTRL`` = 0 (``0x81000000``) to leave the mode, which takes 16
    core cycles. A run still going is abandoned. A ``START`` written before
-   ``MBIST_ACTIVE`` is set, or during a run, is ignored.
+   ``MBIST_ACTIVE`` is set, or during a run up to its last cycle, is
+   ignored, and a write during a run does not change its algorithm.
 
 The log holds 4 entries. When a read fails and the log is full, the run
 stops (``STALLED``) and goes on from the same place when you pop an entry,

@@ -353,6 +353,8 @@ each take 16 core cycles. A run still going is abandoned. ``BUSY`` clears,
 When requests meet
 ------------------
 
+A write is in the cycle in which it takes effect in the register file.
+
 .. list-table::
    :header-rows: 1
 
