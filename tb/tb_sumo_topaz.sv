@@ -1448,11 +1448,13 @@ module tb_sumo_topaz;
     int waiting;
     int last;
     bit [15:0] status;
+    bit leaving;
     first = new_cluster(0, 1'b1);
     second = new_cluster(1 % case_total, 1'b0);
     waiting = new_cluster(1 % case_total, 1'b0);
     last = new_cluster(1 % case_total, 1'b1);
     status = 16'h0000;
+    leaving = 1'b0;
 
     // START outside MBIST mode is ignored
     write(REG_MBIST_CTRL, MBIST_START);
@@ -1467,7 +1469,7 @@ module tb_sumo_topaz;
         rx_abort = 1'b0;
 
         // A cluster arrives while the mode is left
-        wait (status[5]);
+        wait (leaving);
         send_cluster(waiting, CLUSTER_BYTES, 0, 0);
         rx_abort = 1'b0;
         send_cluster(last, CLUSTER_BYTES, 1, 0);
@@ -1506,7 +1508,10 @@ module tb_sumo_topaz;
           fail($sformatf("irq rose %0d times after the last MBIST run", irq_rises - irq_rises_taken));
         write(REG_IRQ_ENABLE, 16'h0000);
 
-        // Leave the mode, then start a clean cluster
+        // Leave the mode a third of the way into a cluster, then start a clean cluster
+        leaving = 1'b1;
+        repeat (40000)
+          @(posedge core_clk);
         write(REG_CTRL, 16'h0000);
         do
           reg_read(REG_STATUS, status);
@@ -1517,6 +1522,8 @@ module tb_sumo_topaz;
     join
     wait_outputs_done();
     check_dropped("after MBIST");
+    if (!c_checked[last])
+      fail("the cluster sent after MBIST mode was left was not decoded");
   endtask
 
   // Final checks and verdict
