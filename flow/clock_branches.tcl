@@ -138,9 +138,33 @@ foreach {line members} $rows {
 }
 puts "Clock branches: [llength $macro_groups] macros on their own branch through $middles middle buffers"
 
+# Follow a clock net back through buffers and inverters, and tell whether a
+# clock gate drives it
+proc behind_gate {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master] || [string match sg13g2_lgcp_* $master]} {
+            return 1
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
 # Forward the core clock to out_clk from the register tree's level
 # The pad takes its clock beside the register nearest to it that no clock
-# gate stops, so that out_clk leaves at the registers' latency.
+# gate stops, so that out_clk leaves at the registers' latency and runs
+# whether the output port is busy or not.
 set out_pad_term [[$block findInst pad_out_clk] findITerm c2p]
 lassign [term_location $out_pad_term] out_x out_y
 set best {}
@@ -151,6 +175,7 @@ foreach inst [$block getInsts] {
     if {$clock_net eq "NULL"} continue
     set driver [$clock_net getFirstOutput]
     if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+    if {[behind_gate $clock_net]} continue
     lassign [term_location [$inst findITerm CLK]] x y
     set distance [expr {abs($x - $out_x) + abs($y - $out_y)}]
     if {$best eq "" || $distance < $best_distance} {
