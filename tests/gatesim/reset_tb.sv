@@ -33,6 +33,7 @@ module reset_tb;
   logic        probing = 1'b0;
   int          samples = 0;
   int          cycles_after_release = 0;
+  int          out_clk_rises = 0;
   int          unknown [OUTPUTS];
   time         first_unknown [OUTPUTS];
   int          probe_unknown [PROBES];
@@ -91,6 +92,11 @@ module reset_tb;
         if ($isunknown(probe[index])) probe_unknown[index]++;
       end
     end
+  end
+
+  // Count out_clk, which must follow core_clk with the output port idle
+  always @(posedge out_clk) begin
+    if (released) out_clk_rises++;
   end
 
   // Read one register in a 32-bit mode 0 frame at 20 MHz
@@ -152,6 +158,12 @@ module reset_tb;
     end
     repeat (RUN_CYCLES - 40) @(posedge core_clk);
     $display("Ran %0d core cycles after the release", cycles_after_release);
+
+    $display("out_clk rose %0d times in %0d core cycles after the release", out_clk_rises, cycles_after_release);
+    if (out_clk_rises < cycles_after_release - 2) begin
+      $display("  FAILED out_clk does not follow core_clk while the output port is idle");
+      failures++;
+    end
 
     $display("Control outputs, %0d samples from the third cycle of reset on (scan outputs from the release)",
              samples);
