@@ -29,3 +29,8 @@ whole_decap,whole sign-off (OPEN),c332ba2,2,69962,,52.4,0.22,0.00,0.08,0,0,every
 make_signoff_1,make signoff of a clean checkout (FAIL),c332ba2,2,69962,,52.5,0.09,0.00,0.08,0,0,commit 9c47840; sign-off run 30 checks pass (drc 0 with the density deck; lvs 26 of 26; IR 0.90%; 66.67 mW); record fails on excepted_endpoints 10656 against 10652; the antenna deck beside it ended by the kernel at 47.2 GB in use; 1 h 51 min at -j 6
 make_signoff_2,make signoff of a clean checkout (PASS),c332ba2,2,69962,,52.5,0.09,0.00,0.08,0,0,commit d811910; SIGNOFF PASS with 31 checks (drc 0 with the density deck; lvs 26 of 26; IR 0.90%; 66.67 mW; record 20 of 20); antenna check 0 markers before it; gate-level simulations; views; 3 h 50 min; sign-off -j 4 1 h 36 min at 40.0 GB in use
 signoff_release,make signoff-release of a clean checkout (PASS),c332ba2,2,69962,,52.5,0.09,0.00,0.08,0,0,commit 687a07f; signoff run --release: SIGNOFF PASS with 31 checks and nothing open; same routed database and netlist as make_signoff_2 and the same figures; GDS differs only in its date stamps; die densities Metal1 to Metal5 42.9 to 49.5%; 2 h 13 min at -j 4 at 39.4 GB in use
+layout_mbist_1,layout and sign-off timing (FAIL),dd1b792,2,70225,,52.5,0.10,0.00,-1.75,,0,MBIST command and SPI constraint changes; shift hold from scan_in[1] and scan_in[2] to chain heads behind a clock gate and from spi_mosi (-0.66); runs/mbist_commands.rst
+layout_mbist_2,layout and sign-off timing (FAIL),dd1b792,2,70225,,52.5,0.10,0.00,0.09,,0,SPI and scan input hold padding in the layout; slew 1.209 ns on pad_scan_in3/p2c
+layout_mbist_3,layout and sign-off timing (FAIL),dd1b792,2,70225,,52.5,-0.05,-0.05,0.05,,0,scan input nets free for repair; setup to u_mbist.fail at the slow corner
+layout_mbist_4,layout and sign-off timing (PASS),dd1b792,2,70225,,52.5,0.13,0.00,0.07,,0,SETUP_SLACK_MARGIN 0.1; out_clk on out_port's gated tree (pads 0.04 mW in the power check)
+layout_mbist_5,layout and sign-off timing (PASS),dd1b792,2,70225,,52.5,0.13,0.00,0.07,,0,out_clk from an ungated branch of the core tree
