@@ -2,7 +2,7 @@ Sumo-Topaz integration notes
 ============================
 
 Sumo-Topaz is a Blu-ray LDC and BIS decoder chip in IHP SG13G2, with its
-own pad ring, twelve SRAM macros and 63,630 logic cells, built flat as one
+own pad ring, twelve SRAM macros and 63,940 logic cells, built flat as one
 level, ``sumo_topaz``. You connect it between the read-channel chip, which
 sends recording clusters on ``rx_data``, and the drive controller, which
 takes the corrected user data on ``out_data`` and configures the chip over
@@ -11,9 +11,10 @@ SPI. The ports, registers and decoding rules are specified in
 the chip on a board and to test it.
 
 Figures are quoted with the run record in ``runs/`` that measured them.
-Unless a row says otherwise, they come from the layout that ``make
-signoff`` built from a clean checkout and signed off
-(``runs/signoff_closure.rst``).
+Unless a row says otherwise, they come from the current layout and its
+sign-off run (``runs/mbist_commands.rst``, *Sign-off of trial 5*). That
+layout is not yet signed off by ``make signoff`` of a clean checkout (see
+*Open items and known limits*).
 
 Die and pad ring
 ----------------
@@ -176,7 +177,7 @@ first word left exactly 45,000 core cycles after the cluster's reference
 edge (``plan.rst``, *Decode schedule*), which is 45,004 or 45,005 core edges
 after the pad edge as the ``rx_clk`` phase drifts. The bench reports this
 as 45,006, the bound N + 6, for every cluster. It measured 56.38 MB/s of user
-data with clusters back to back at 66 MHz (``runs/signoff_final.rst``).
+data with clusters back to back at 66 MHz (``runs/mbist_commands.rst``).
 
 SPI runs in mode 0, most significant bit first, with 32-bit frames framed by
 ``spi_csn`` low. Keep ``spi_csn`` high for at least 100 ns between frames.
@@ -277,9 +278,10 @@ follows the faster fall. Hold against the 0.0 ns minimum is therefore met
 by about 0.6 ns (fast corner) of placed delay ahead of each data pad.
 
 Setup and hold of every port are met in every mode and at every corner
-(``slack``, 57 of 57 items, ``runs/signoff_final.rst``). The run records
-give only the chip's worst slacks, +0.221 ns of setup on ``spi_miso`` and
-+0.077 ns of hold, and not the slack of each port.
+(``slack``, 57 of 57 items, ``runs/mbist_commands.rst``). At the slow
+corner ``spi_miso`` has +0.132 ns of setup, ``spi_mosi`` +1.690 ns and
+``spi_csn`` +1.977 ns of recovery. The run records give the hold of each
+port only where it is the chip's worst, +0.073 ns at the fast corner.
 
 Memory self-test
 ----------------
@@ -374,8 +376,8 @@ frames cannot be used. Hold ``rst_n`` high while shifting and capturing.
 ``scan_en`` high shifts and low captures. Change ``scan_en`` and
 ``test_mode`` only while the shift clock is stopped, because sign-off holds
 both constant in every mode and times no path from them. The ``scan_en``
-tree reaches the 9,803 scan enables through 2,216 buffers and inverters in
-25 levels (floorplan check of ``runs/signoff_closure.rst``), and its delay
+tree reaches the 9,804 scan enables through 1,847 buffers and inverters in
+26 levels (floorplan check of ``runs/mbist_commands.rst``), and its delay
 is not measured. Each
 scan output is gated with ``test_mode`` at its chain end, so it reads 0
 whenever ``test_mode`` is low, and the chain-end registers are clocked from
@@ -534,30 +536,30 @@ own.
      - Hold (ns)
    * - ``func``, ``mbist``
      - slow
-     - +0.094 (``spi_miso``)
-     - +0.307
+     - +0.132 (``spi_miso``)
+     - +0.299
    * - ``func``, ``mbist``
      - typical
-     - +1.938
-     - +0.162
+     - +1.965
+     - +0.165
    * - ``func``, ``mbist``
      - fast
-     - +2.825
-     - +0.077
+     - +2.846
+     - +0.073
    * - ``shift``
      - slow
-     - +5.094
-     - +0.307
+     - +5.132
+     - +0.299
    * - ``shift``
      - typical
-     - +6.938
-     - +0.162
+     - +6.965
+     - +0.165
    * - ``shift``
      - fast
-     - +7.825
-     - +0.077
+     - +7.846
+     - +0.073
 
-The table is from the sign-off run of ``runs/signoff_closure.rst``, on the
+The table is from the sign-off run of ``runs/mbist_commands.rst``, on the
 filled and sealed layout.
 
 Power and IR drop
@@ -576,28 +578,28 @@ The window runs from 2,378.86 to 2,815.44 us of the run (436.6 us,
      - Value
      - Run
    * - Power in the window
-     - 66.669 mW (internal 41.368, switching 24.944, leakage 0.358)
-     - ``signoff_closure.rst``
+     - 69.001 mW (internal 44.720, switching 23.923, leakage 0.358), typical corner
+     - ``mbist_commands.rst``
    * - Clock, pads and macros, of that
-     - 12.580, 9.268 and 2.878 mW
-     - ``signoff_closure.rst``
+     - 14.842, 9.272 and 2.877 mW
+     - ``mbist_commands.rst``
    * - Static IR drop
-     - VDD 0.867% (10.4 mV), VSS 0.897% (10.8 mV), limit 1.6%
-     - ``signoff_closure.rst``
+     - VDD 0.885% (10.6 mV), VSS 0.912% (10.9 mV), limit 1.6%
+     - ``mbist_commands.rst``
 
 The limit of 1.6% at the peak is the specification's 2% at 1.25 times the
 peak. It covers the drop from the supply pads to the cells alone, so the
-drop in your package and board adds to it. The run records do not give the
-corner of the power figure. Power averaged over a cluster period, in scan
+drop in your package and board adds to it. Power averaged over a cluster period, in scan
 shift and in the memory self-test is not measured.
 
 Open items and known limits
 ---------------------------
 
-* The chip is signed off: one ``make signoff`` of a clean checkout ended
-  SIGNOFF PASS with every own script passing, and ``signoff/pending`` is
-  empty (``runs/signoff_closure.rst``). The run with the release bars on
-  the same layout also ended SIGNOFF PASS.
+* Release 1.0 is signed off (``runs/signoff_closure.rst``). The current
+  layout passes the sign-off run, but ``make signoff`` of a clean checkout
+  has not been run on it, the stricter antenna deck has not judged its GDS,
+  and its gate-level scan capture leaves 9 bits of chain 1 unknown
+  (``signoff/pending``).
 * The 8 pF load of the output port lies above the 16 mA pad's Liberty limit,
   though within its tables, and the 4 mA pads slew in 1.233 ns into
   0.66 pF at the slow corner, 0.033 ns above their limit
