@@ -1,6 +1,43 @@
 Sumo-Topaz release notes
 ========================
 
+Changes after release 1.0
+-------------------------
+
+These changes are not yet released. Their layout passes the sign-off run
+(``runs/mbist_commands.rst``) but has not been signed off by ``make
+signoff`` of a clean checkout.
+
+* A memory self-test run keeps the algorithm of its own ``START``. A
+  write of ``MBIST_CTRL`` during a run used to change the run's last step.
+* The register file decides ``START`` and ``LOG_POP`` against the state of
+  the cycle of their write. A ``START`` in the last cycle of a run used to
+  start a new run that cleared the result, and a ``LOG_POP`` with the log
+  empty could remove an entry that entered in the same cycle.
+* ``spi_mosi`` and ``spi_csn`` are timed from the falling edge of
+  ``spi_sck``, on which a mode 0 master changes them.
+* The layout pads the SPI inputs and the scan chain heads for shift-mode
+  hold, repairs setup with a margin of 0.1 ns, and takes ``out_clk`` from an
+  ungated branch of the core tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Sign-off run (``signoff run --record -j 4``, working tree at f64d9c6)
+     - SIGNOFF PASS: 30 checks passed, 4 not applicable (``frozen``,
+       ``rebuilt``, ``levels``, ``record``)
+   * - Own scripts' fault tests, views
+     - 22 of 22 pass; every view written
+   * - Gate-level simulations on the routed netlist
+     - reset, memory self-test with good and faulty macros and scan hold
+       pass; scan capture fails with 9 bits of chain 1 unknown
+   * - Antenna check of the final GDS (stricter kit deck)
+     - not run to its end on this layout
+   * - ``make signoff`` of a clean checkout
+     - not run
+
 Release 1.0
 -----------
 
