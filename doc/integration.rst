@@ -597,8 +597,7 @@ Open items and known limits
 
 * Release 1.0 is signed off (``runs/signoff_closure.rst``). The current
   layout passes the sign-off run, but ``make signoff`` of a clean checkout
-  has not been run on it, the stricter antenna deck has not judged its GDS,
-  and its gate-level scan capture leaves 9 bits of chain 1 unknown
+  has not been run on it, and its gate-level scan capture leaves 9 bits of chain 1 unknown
   (``signoff/pending``).
 * The 8 pF load of the output port lies above the 16 mA pad's Liberty limit,
   though within its tables, and the 4 mA pads slew in 1.233 ns into

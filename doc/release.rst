@@ -34,7 +34,7 @@ signoff`` of a clean checkout.
      - reset, memory self-test with good and faulty macros and scan hold
        pass; scan capture fails with 9 bits of chain 1 unknown
    * - Antenna check of the final GDS (stricter kit deck)
-     - not run to its end on this layout
+     - pass, 0 markers over 31 rules
    * - ``make signoff`` of a clean checkout
      - not run
 

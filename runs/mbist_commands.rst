@@ -206,8 +206,9 @@ Own scripts on the same layout:
   ``out_clk`` 613 rises in 613 cycles) and the memory tests with good and
   faulty macros pass; the scan hold test passes. The cause of the unknown
   bits was not found. It stands in ``signoff/pending``.
-* The stricter antenna deck on the final GDS was still running when this
-  record was written; it is not checked here.
+* The stricter antenna deck on the final GDS (``make signoff-antenna``,
+  8 threads, beside the sign-off run for its first 47 minutes): PASS,
+  0 markers over 31 rules, 7,901 s, 7.8 GB.
 
 Not run: ``make signoff`` of a clean checkout of this layout, which is the
 run that signs it off.
