@@ -87,10 +87,16 @@ module scan_tb;
       $display("  chain %0d: %0d elements, %0d flops, %0d lockup latches, delay %0d cycles",
                chain, CHAIN_LENGTH[chain], CHAIN_FLOPS[chain], CHAIN_LOCKUPS[chain], CHAIN_DELAY[chain]);
     end
-    fill_macros();
 
-    // Flush the pattern through every chain
+    // Flush the pattern through every chain. Until every chain holds the
+    // pattern, the flops that drive the macros hold unknown values, and the
+    // macros write them, so the macros get known contents once the chains
+    // are loaded and before the capture reads them
     for (int cycle = 0; cycle < FLUSH_CYCLES; cycle++) begin
+      if (cycle == LONGEST_DELAY) begin
+        fill_macros();
+        $display("  macros filled after %0d shift cycles", cycle);
+      end
       #(INPUT_CHANGE * 1ps);
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = pattern[chain][cycle];

@@ -152,7 +152,9 @@ def write_scan(args):
     lines.append("")
 
     # Give the macros known contents, so that an unknown value after capture
-    # points at the logic and not at words never written
+    # points at the logic and not at words never written. The testbench calls
+    # this task once the chains are loaded, since the macros write the unknown
+    # values of the flops that drive them while the chains load
     macros = [name for name, cell in sorted(netlist.cells.items()) if cell in MACRO_DEPTH]
     if not macros:
         raise SystemExit(f"{args.netlist}: no SRAM macros found")
