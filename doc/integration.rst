@@ -11,10 +11,9 @@ SPI. The ports, registers and decoding rules are specified in
 the chip on a board and to test it.
 
 Figures are quoted with the run record in ``runs/`` that measured them.
-Unless a row says otherwise, they come from the current layout and its
-sign-off run (``runs/mbist_commands.rst``, *Sign-off of trial 5*). That
-layout is not yet signed off by ``make signoff`` of a clean checkout (see
-*Open items and known limits*).
+Unless a row says otherwise, they come from the current layout, signed
+off by one ``make signoff`` of a clean checkout of commit 266f64c
+(``runs/mbist_commands.rst``, *make signoff of a clean checkout*).
 
 Die and pad ring
 ----------------
@@ -580,8 +579,8 @@ The window runs from 2,378.86 to 2,815.44 us of the run (436.6 us,
    * - Power in the window
      - 69.001 mW (internal 44.720, switching 23.923, leakage 0.358), typical corner
      - ``mbist_commands.rst``
-   * - Clock, pads and macros, of that
-     - 14.842, 9.272 and 2.877 mW
+   * - Clock, pads and macros, of that (the sign-off report's groups)
+     - 14.851, 9.272 and 2.877 mW
      - ``mbist_commands.rst``
    * - Static IR drop
      - VDD 0.885% (10.6 mV), VSS 0.912% (10.9 mV), limit 1.6%
@@ -595,10 +594,9 @@ shift and in the memory self-test is not measured.
 Open items and known limits
 ---------------------------
 
-* Release 1.0 is signed off (``runs/signoff_closure.rst``). The current
-  layout passes the sign-off run, but ``make signoff`` of a clean checkout
-  has not been run on it, and its gate-level scan capture leaves 9 bits of chain 1 unknown
-  (``signoff/pending``).
+* The current layout is signed off by ``make signoff``, but the sign-off
+  run with the release bars has not been run on it (release 1.0 passed
+  both, ``runs/signoff_closure.rst``).
 * The 8 pF load of the output port lies above the 16 mA pad's Liberty limit,
   though within its tables, and the 4 mA pads slew in 1.233 ns into
   0.66 pF at the slow corner, 0.033 ns above their limit
@@ -611,6 +609,6 @@ Open items and known limits
 * The input port has no back-pressure. The byte rate must not exceed
   66 MHz, and a cluster that finds both buffers busy is dropped whole
   (``interface.rst``).
-* The logic is 63,630 cells against the 31,000 planned (``plan.rst``,
+* The logic is 63,940 cells against the 31,000 planned (``plan.rst``,
   *Planned size*).
 * Supply sequencing, input clock jitter, ESD and latch-up are not measured.

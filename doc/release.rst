@@ -4,9 +4,10 @@ Sumo-Topaz release notes
 Changes after release 1.0
 -------------------------
 
-These changes are not yet released. Their layout passes the sign-off run
-(``runs/mbist_commands.rst``) but has not been signed off by ``make
-signoff`` of a clean checkout.
+These changes are signed off by one ``make signoff`` of a clean checkout
+of commit 266f64c (``runs/mbist_commands.rst``, *make signoff of a clean
+checkout*). They are not yet released: the sign-off run with the release
+bars has not been run on them.
 
 * A memory self-test run keeps the algorithm of its own ``START``. A
   write of ``MBIST_CTRL`` during a run used to change the run's last step.
@@ -19,24 +20,78 @@ signoff`` of a clean checkout.
 * The layout pads the SPI inputs and the scan chain heads for shift-mode
   hold, repairs setup with a margin of 0.1 ns, and takes ``out_clk`` from an
   ungated branch of the core tree.
+* The gate-level scan test fills the SRAM models once the chains are
+  loaded, so that the loading writes of unknown values leave no unknown
+  word for the capture to read.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Result
-   * - Sign-off run (``signoff run --record -j 4``, working tree at f64d9c6)
-     - SIGNOFF PASS: 30 checks passed, 4 not applicable (``frozen``,
-       ``rebuilt``, ``levels``, ``record``)
-   * - Own scripts' fault tests, views
-     - 22 of 22 pass; every view written
-   * - Gate-level simulations on the routed netlist
-     - reset, memory self-test with good and faulty macros and scan hold
-       pass; scan capture fails with 9 bits of chain 1 unknown
+   * - ``make signoff`` sign-off run (clean checkout of 266f64c)
+     - SIGNOFF PASS: 31 checks passed, 3 not applicable (``frozen``, ``rebuilt``, ``levels``)
    * - Antenna check of the final GDS (stricter kit deck)
      - pass, 0 markers over 31 rules
-   * - ``make signoff`` of a clean checkout
+   * - Gate-level simulations on the routed netlist
+     - pass: scan flush, capture and unload through 4 chains, ``scan_out``
+       held low in functional mode, reset, MBIST with good macros and with
+       four faulty macros over SPI
+   * - Own scripts' fault tests (floorplan, pinout, antenna)
+     - 22 of 22 pass
+   * - ``signoff run --release`` (``make signoff-release``)
      - not run
+   * - Items in ``signoff/pending``
+     - none
+
+The hand-off views from the ``make signoff`` run (``make views``; the
+manifest names commit 266f64c, with no ``-dirty``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256, first 16 digits
+   * - ``sumo_topaz.gds``
+     - 279,708,596
+     - ``eba00fbdf6ff59bd``
+   * - ``sumo_topaz.v``
+     - 10,898,409
+     - ``eeab890aeac1a24d``
+   * - ``sumo_topaz.lef``
+     - 15,073
+     - ``6b927c80c26431db``
+   * - ``sumo_topaz_rcmax.spef``
+     - 132,103,285
+     - ``9ae99e8fc66bea3c``
+   * - ``sumo_topaz_rcnom.spef``
+     - 128,508,186
+     - ``ebce591434986ecd``
+   * - ``sumo_topaz_rcmin.spef``
+     - 123,213,314
+     - ``a7b4116c1a757859``
+   * - ``sumo_topaz_func.sdc``
+     - 13,800
+     - ``fc977e0fcb84bd7f``
+   * - ``sumo_topaz_shift.sdc``
+     - 1,507,268
+     - ``45a24ada116eafc9``
+   * - ``sumo_topaz_mbist.sdc``
+     - 13,800
+     - ``c2fbf0c8a64a2484``
+   * - ``sumo_topaz_slow.lib``
+     - 94,333
+     - ``a7c0398bd856faed``
+   * - ``sumo_topaz_typ.lib``
+     - 90,443
+     - ``db285ed24e1bce42``
+   * - ``sumo_topaz_fast.lib``
+     - 90,657
+     - ``b020cf5187a5006c``
+   * - ``sumo_topaz_pinout.csv``
+     - 4,751
+     - ``c552402a6a3e8190``
 
 Release 1.0
 -----------

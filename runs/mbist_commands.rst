@@ -204,14 +204,113 @@ Own scripts on the same layout:
   reports those unknown bits first and not the line it expects, which
   stops the target. The reset test (0 of 85 control registers unknown,
   ``out_clk`` 613 rises in 613 cycles) and the memory tests with good and
-  faulty macros pass; the scan hold test passes. The cause of the unknown
-  bits was not found. It stands in ``signoff/pending``.
+  faulty macros pass; the scan hold test passes. The cause is under
+  *Gate-level scan capture* below.
 * The stricter antenna deck on the final GDS (``make signoff-antenna``,
   8 threads, beside the sign-off run for its first 47 minutes): PASS,
   0 markers over 31 rules, 7,901 s, 7.8 GB.
 
-Not run: ``make signoff`` of a clean checkout of this layout, which is the
-run that signs it off.
+Gate-level scan capture
+-----------------------
+
+The scan test gave the SRAM models known contents before the flush. Until
+every chain holds the pattern, the flops that drive the macros' address,
+data and mask hold unknown values, and in shift mode the macros are
+clocked and write them. A copy of the testbench that counted the unknown
+bits of the macro models every 100 or 250 shift cycles showed it, on the
+trial 5 netlist:
+
+* filled before the flush, ``u_buffer1.u_small`` had 0 unknown bits up to
+  cycle 900, 2,722 at cycle 1,400, and 381 still at cycle 5,500, just
+  before the capture, whose read then gave the 9 unknown bits of chain 1;
+* not filled at all, the twelve macros still held 1,282,257 unknown bits
+  at cycle 2,250;
+* filled at cycle 2,451 (the longest chain delay), no macro bit was
+  unknown at any later count or at the capture, and all 4 chains captured
+  with every bit equal to its ``D`` input.
+
+The earlier layouts' captures had read words that the loading writes had
+not touched. The testbench now fills the models at the longest chain delay
+(commit 266f64c), and ``make gatesim`` passes on the trial 5 netlist: scan
+flush and capture through 4 chains, reset, memory self-test with good and
+faulty macros and scan hold, each of the broken-netlist runs failing with
+its named report (``scan_capture``: 7 captured bits differ from the ``D``
+inputs). The ``signoff/pending`` row went in the same commit.
+
+``make signoff`` of a clean checkout
+------------------------------------
+
+A clean clone of commit 266f64c, with ``build/`` on an empty folder, ran
+``make signoff`` from 03:01 to 08:08 (5 h 6 min) and exited 0. The steps,
+from ``build/signoff_steps.log``::
+
+    signoff-layout  wall   185 s  peak tree  1.6 GB  peak in use  3.3 GB  exit 0
+    gatesim         wall   243 s  peak tree  1.2 GB  peak in use  4.9 GB  exit 0
+    check-scripts   wall    42 s  peak tree  4.0 GB  peak in use  7.6 GB  exit 0
+    views           wall    48 s  peak tree  1.2 GB  peak in use  5.8 GB  exit 0
+    check-antenna   wall  8819 s  peak tree  7.8 GB  peak in use  8.7 GB  exit 0
+    signoff-run     wall  9385 s  peak tree 39.6 GB  peak in use 40.1 GB  exit 0
+
+The layout is trial 5's: the routed netlist and the DEF are the same
+files, and the GDS differs only in the date stamps of its library and
+structure records (2,632 bytes, all in those records). The antenna check::
+
+    Antenna check: PASS, 0 markers over 31 rules
+
+The sign-off run, with ``-j 4`` (seconds from its start, notes left out)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 18 s
+    PASS  structure    7 of 7 items passed, 51 s
+    PASS  bench        10 of 10 items passed, 248 s
+    PASS  placement    3 of 3 items passed, 252 s
+    PASS  equiv        6 of 6 items passed, 321 s
+    PASS  crossings    13 of 13 items passed, 352 s
+    PASS  antenna      1 of 1 items passed, 379 s
+    PASS  coverage     3 of 3 items passed, 606 s
+    PASS  parasitics   3 of 3 items passed, 737 s
+    PASS  electrical   28 of 28 items passed, 742 s
+    PASS  slack        57 of 57 items passed, 747 s
+    PASS  corners      15 of 15 items passed, 750 s
+    PASS  grid         11 of 11 items passed, 1619 s
+    PASS  constrained  26 of 26 items passed, 1625 s
+    PASS  clocks       33 of 33 items passed, 1626 s
+    PASS  exceptions   3 of 3 items passed, 1628 s
+    PASS  sdc          31 of 31 items passed, 1629 s
+    PASS  power        5 of 5 items passed, 3918 s
+    PASS  lvs          26 of 26 items passed, 5224 s
+    PASS  macros       11 of 11 items passed, 5806 s
+    PASS  gatesim      10 of 10 items passed, 6145 s
+    PASS  ir           2 of 2 items passed, 6388 s
+    PASS  routing      5 of 5 items passed, 7444 s
+    PASS  mutants      2 of 2 items passed, 7593 s
+    PASS  rtl          7 of 7 items passed, 7983 s
+    PASS  drc          3 of 3 items passed, 9350 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 17 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sumo_topaz: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every figure of the run equals the trial 5 run's (119 figures of its
+report compared; only the run time of the RTL simulation differs): setup
++0.132 ns, hold +0.073 ns, 69.00 mW in the decode window (clock 14.851,
+pads 9.272, macros 2.877 mW), IR drop 0.885% on VDD and 0.912% on VSS,
+0 DRC violations with the density deck, LVS 26 of 26, coverage 96.29% of
+lines and 95.35% of branches, mutants 90% and 80%. ``record`` compared
+20 figures with ``runs/signoff.csv``, renewed from the trial 5 run, and
+passed.
+
+The antenna check took 2 h 27 min alone after the first 5 minutes, against
+2 h 12 min beside the trial 5 run, and the sign-off run 2 h 36 min alone
+at ``-j 4``, against 1 h 36 min for release 1.0's. Its ``power`` check
+ended at 3,918 s, against 1,605 s then.
+
+CI ran beside it on a clean clone of 478ee62 (``env -u HOME bash
+.ci/run``): exit 0 in 10 min 29 s, during the antenna check.
 
 SPI input slack
 ---------------
